@@ -1,0 +1,519 @@
+// =============================================================================
+// wc_trs_correlator.sv : TRS burst store and lag correlation
+// =============================================================================
+
+module wc_trs_correlator
+  import wc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         trs_valid,
+  output logic         trs_ready,
+  input  logic [127:0] trs_data,
+  input  logic         trs_first,
+  input  logic         trs_last,
+  input  logic [3:0]   trs_symbol,
+  input  logic [4:0]   trs_slot,
+  input  logic [7:0]   trs_tone,
+
+  output logic         busy,
+  output logic         burst_done,
+  output burst_t       burst_r,
+  output logic         st_trs_restart
+);
+
+  // Symbol roles, one-hot
+  localparam logic [3:0] ROLE_A = 4'b0001;
+  localparam logic [3:0] ROLE_B = 4'b0010;
+  localparam logic [3:0] ROLE_C = 4'b0100;
+  localparam logic [3:0] ROLE_D = 4'b1000;
+
+  typedef enum logic [1:0] {
+    EMPTY,
+    HAVE_A,
+    HAVE_B,
+    HAVE_C
+  } burst_state_t;
+
+  // ---------------------------------------------------------------------------
+  // Beat acceptance
+  // ---------------------------------------------------------------------------
+  logic [1:0] gap;
+  logic       accept;
+
+  assign trs_ready = gap == 2'd0;
+  assign accept    = trs_valid & trs_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      gap <= 2'd0;
+    else if (accept)
+      gap <= 2'd3;
+    else if (gap != 2'd0)
+      gap <= gap - 2'd1;
+  end
+
+  // Input register
+  logic         in_clk;
+  logic         in_valid;
+  logic [127:0] in_data;
+  logic         in_first;
+  logic         in_last;
+  logic [3:0]   in_symbol;
+  logic [4:0]   in_slot;
+  logic [7:0]   in_tone;
+
+  wc_clock_gate in_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_data   <= trs_data;
+    in_first  <= trs_first;
+    in_last   <= trs_last;
+    in_symbol <= trs_symbol;
+    in_slot   <= trs_slot;
+    in_tone   <= trs_tone;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_valid <= 1'b0;
+    else
+      in_valid <= accept;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Burst state
+  // ---------------------------------------------------------------------------
+  burst_state_t state;
+  logic [4:0]   burst_slot;
+  logic [3:0]   burst_symbol;
+  logic [3:0]   symbol_role;
+  logic [4:0]   next_slot;
+  logic         same_symbol;
+  logic         later_symbol;
+  logic [3:0]   first_role;
+  logic [3:0]   role;
+  logic         decide;
+
+  assign next_slot    = (burst_slot == 5'd19) ? 5'd0 : burst_slot + 5'd1;
+  assign same_symbol  = in_symbol == burst_symbol;
+  assign later_symbol = {1'b0, in_symbol} == {1'b0, burst_symbol} + 5'd4;
+
+  always_comb begin
+    first_role = ROLE_A;
+    case (state)
+      HAVE_A:
+        if (in_slot == burst_slot && later_symbol)
+          first_role = ROLE_B;
+      HAVE_B:
+        if (in_slot == next_slot && same_symbol)
+          first_role = ROLE_C;
+      HAVE_C:
+        if (in_slot == next_slot && later_symbol)
+          first_role = ROLE_D;
+      default:
+        first_role = ROLE_A;
+    endcase
+  end
+
+  assign decide = in_valid & in_first;
+  assign role   = in_first ? first_role : symbol_role;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state          <= EMPTY;
+      symbol_role    <= 4'd0;
+      st_trs_restart <= 1'b0;
+    end
+    else begin
+      st_trs_restart <= decide & (state != EMPTY) & first_role[0];
+      if (decide) begin
+        symbol_role <= first_role;
+        case (1'b1)
+          first_role[0]:
+            state <= HAVE_A;
+          first_role[1]:
+            state <= HAVE_B;
+          first_role[2]:
+            state <= HAVE_C;
+          default:
+            state <= EMPTY;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide & first_role[0]) begin
+      burst_slot   <= in_slot;
+      burst_symbol <= in_symbol;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Symbol macros
+  // ---------------------------------------------------------------------------
+  // A is stored in macro 0 and B in macro 1, at the tone index. Both macros
+  // take address and write data straight from the input register, which holds
+  // until the next beat four cycles later.
+  logic         store_a_enable;
+  logic         store_a_write;
+  logic         store_b_enable;
+  logic         store_b_write;
+  logic [127:0] store_a_read;
+  logic [127:0] store_b_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_a_enable <= 1'b0;
+      store_a_write  <= 1'b0;
+      store_b_enable <= 1'b0;
+      store_b_write  <= 1'b0;
+    end
+    else begin
+      store_a_enable <= in_valid & (role != 4'd0);
+      store_a_write  <= in_valid & role[0];
+      store_b_enable <= in_valid & (role[3:1] != 3'd0);
+      store_b_write  <= in_valid & role[1];
+    end
+  end
+
+  wc_sram_256x128 store_a (
+    .clk        (clk),
+    .enable     (store_a_enable),
+    .write      (store_a_write),
+    .address    (in_tone),
+    .write_data (in_data),
+    .read_data  (store_a_read)
+  );
+
+  wc_sram_256x128 store_b (
+    .clk        (clk),
+    .enable     (store_b_enable),
+    .write      (store_b_write),
+    .address    (in_tone),
+    .write_data (in_data),
+    .read_data  (store_b_read)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Beat pipeline control
+  // ---------------------------------------------------------------------------
+  logic [3:0] access_role;
+  logic       access_last;
+  logic [3:0] fetch_role;
+  logic       fetch_last;
+  logic [3:0] operand_role;
+  logic       operand_last;
+  logic [1:0] antenna;
+  logic       operand_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_role  <= 4'd0;
+      fetch_role   <= 4'd0;
+      operand_role <= 4'd0;
+      antenna      <= 2'd0;
+    end
+    else begin
+      access_role <= in_valid ? role : 4'd0;
+      fetch_role  <= access_role;
+      if (fetch_role != 4'd0) begin
+        operand_role <= fetch_role;
+        antenna      <= 2'd0;
+      end
+      else if (operand_active) begin
+        antenna <= antenna + 2'd1;
+        if (antenna == 2'd3)
+          operand_role <= 4'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_last <= in_last;
+    fetch_last  <= access_last;
+    if (fetch_role != 4'd0)
+      operand_last <= fetch_last;
+  end
+
+  assign operand_active = operand_role != 4'd0;
+
+  // ---------------------------------------------------------------------------
+  // Operand words
+  // ---------------------------------------------------------------------------
+  // Each word is captured in the cycle after its macro access and shifted down
+  // one antenna a cycle, so the multipliers see only the low 32 bits.
+  logic         load_a;
+  logic         load_b;
+  logic         load_x;
+  logic         word_a_clk;
+  logic         word_b_clk;
+  logic         word_x_clk;
+  logic [127:0] word_a;
+  logic [127:0] word_b;
+  logic [127:0] word_x;
+
+  assign load_a = fetch_role[3:1] != 3'd0;
+  assign load_b = fetch_role[3:2] != 2'd0;
+  assign load_x = load_a;
+
+  wc_clock_gate word_a_gate (
+    .clk         (clk),
+    .enable      (load_a | operand_active),
+    .test_enable (scan_en),
+    .gated_clk   (word_a_clk)
+  );
+
+  wc_clock_gate word_b_gate (
+    .clk         (clk),
+    .enable      (load_b | operand_active),
+    .test_enable (scan_en),
+    .gated_clk   (word_b_clk)
+  );
+
+  wc_clock_gate word_x_gate (
+    .clk         (clk),
+    .enable      (load_x | operand_active),
+    .test_enable (scan_en),
+    .gated_clk   (word_x_clk)
+  );
+
+  always_ff @(posedge word_a_clk) begin
+    if (load_a)
+      word_a <= store_a_read;
+    else
+      word_a <= {32'd0, word_a[127:32]};
+  end
+
+  always_ff @(posedge word_b_clk) begin
+    if (load_b)
+      word_b <= store_b_read;
+    else
+      word_b <= {32'd0, word_b[127:32]};
+  end
+
+  always_ff @(posedge word_x_clk) begin
+    if (load_x)
+      word_x <= in_data;
+    else
+      word_x <= {32'd0, word_x[127:32]};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Partial products
+  // ---------------------------------------------------------------------------
+  // A 16x16 product does not fit one cycle next to its operand fanout, so the
+  // new sample is split into a signed high byte and an unsigned low byte and
+  // each product is formed as two 16x8 products here and one add in the next
+  // stage. Index [s][term][half]: s = 0 for A, 1 for B; terms re*x_re,
+  // im*x_im, re*x_im, im*x_re; half 0 low byte, 1 high byte.
+  logic               product_clk;
+  logic signed [15:0] stored_re [2];
+  logic signed [15:0] stored_im [2];
+  logic signed [23:0] sample_re [2];
+  logic signed [23:0] sample_im [2];
+  logic signed [23:0] partial [2][4][2];
+  logic [3:0]         product_role;
+  logic               product_done;
+
+  assign stored_re[0] = word_a[15:0];
+  assign stored_im[0] = word_a[31:16];
+  assign stored_re[1] = word_b[15:0];
+  assign stored_im[1] = word_b[31:16];
+  assign sample_re[0] = {16'd0, word_x[7:0]};
+  assign sample_re[1] = 24'(signed'(word_x[15:8]));
+  assign sample_im[0] = {16'd0, word_x[23:16]};
+  assign sample_im[1] = 24'(signed'(word_x[31:24]));
+
+  wc_clock_gate product_gate (
+    .clk         (clk),
+    .enable      (operand_active),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int half = 0; half < 2; half++) begin
+        partial[s][0][half] <= 24'(stored_re[s]) * sample_re[half];
+        partial[s][1][half] <= 24'(stored_im[s]) * sample_im[half];
+        partial[s][2][half] <= 24'(stored_re[s]) * sample_im[half];
+        partial[s][3][half] <= 24'(stored_im[s]) * sample_re[half];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_role <= 4'd0;
+      product_done <= 1'b0;
+    end
+    else begin
+      product_role <= {operand_role[3:1], operand_role[0] & (antenna == 2'd0)};
+      product_done <= operand_role[3] & operand_last & (antenna == 2'd3);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Complex products conj(A)*x and conj(B)*x
+  // ---------------------------------------------------------------------------
+  logic               sum_clk;
+  logic signed [32:0] sum_re [2];
+  logic signed [32:0] sum_im [2];
+  logic [3:0]         sum_role;
+  logic               sum_done;
+
+  wc_clock_gate sum_gate (
+    .clk         (clk),
+    .enable      (product_role != 4'd0),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      sum_re[s] <= (33'(partial[s][0][1]) <<< 8) + (33'(partial[s][1][1]) <<< 8)
+                 + 33'(partial[s][0][0]) + 33'(partial[s][1][0]);
+      sum_im[s] <= (33'(partial[s][2][1]) <<< 8) - (33'(partial[s][3][1]) <<< 8)
+                 + 33'(partial[s][2][0]) - 33'(partial[s][3][0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_role <= 4'd0;
+      sum_done <= 1'b0;
+    end
+    else begin
+      sum_role <= product_role;
+      sum_done <= product_done;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lag accumulators
+  // ---------------------------------------------------------------------------
+  // Lags in burst order 4, 10, 14, 18. B adds A*B into lag 4, C adds A*C and
+  // B*C into lags 14 and 10, D adds A*D and B*D into lags 18 and 14. Each
+  // 44-bit sum is split into 22-bit halves, the upper half adding one cycle
+  // after the lower with its carry.
+  //
+  // The first antenna of an A beat clears both halves when it reaches the
+  // upper stage, not the lower, because the lower stage of an A beat that
+  // directly follows D would otherwise clear the lower halves in the cycle
+  // before burst_done shows them. The later antennas of an A beat clear
+  // nothing, so that a B beat right behind it accumulates from zero.
+  logic               upper_clk;
+  logic signed [10:0] upper_re [2];
+  logic signed [10:0] upper_im [2];
+  logic [3:0]         upper_role;
+  logic               upper_done;
+  logic [3:0]         lower_add;
+  logic [3:0]         upper_add;
+  logic [3:0]         lower_from_b;
+  logic [3:0]         upper_from_b;
+  logic               lag_clear;
+
+  wc_clock_gate upper_gate (
+    .clk         (clk),
+    .enable      (sum_role[3:1] != 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      upper_re[s] <= sum_re[s][32:22];
+      upper_im[s] <= sum_im[s][32:22];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      upper_role <= 4'd0;
+      upper_done <= 1'b0;
+      burst_done <= 1'b0;
+    end
+    else begin
+      upper_role <= sum_role;
+      upper_done <= sum_done;
+      burst_done <= upper_done;
+    end
+  end
+
+  assign lower_add    = {sum_role[3], sum_role[2] | sum_role[3], sum_role[2], sum_role[1]};
+  assign upper_add    = {upper_role[3], upper_role[2] | upper_role[3], upper_role[2], upper_role[1]};
+  assign lower_from_b = {1'b0, sum_role[3], 1'b1, 1'b0};
+  assign upper_from_b = {1'b0, upper_role[3], 1'b1, 1'b0};
+  assign lag_clear    = upper_role[0];
+
+  for (genvar lag = 0; lag < 4; lag++) begin : g_lag
+    logic               low_clk;
+    logic               high_clk;
+    logic [21:0]        low_re;
+    logic [21:0]        low_im;
+    logic               carry_re;
+    logic               carry_im;
+    logic [21:0]        high_re;
+    logic [21:0]        high_im;
+    logic [21:0]        add_re;
+    logic [21:0]        add_im;
+    logic signed [21:0] add_upper_re;
+    logic signed [21:0] add_upper_im;
+
+    assign add_re       = lower_from_b[lag] ? sum_re[1][21:0] : sum_re[0][21:0];
+    assign add_im       = lower_from_b[lag] ? sum_im[1][21:0] : sum_im[0][21:0];
+    assign add_upper_re = 22'(upper_from_b[lag] ? upper_re[1] : upper_re[0]);
+    assign add_upper_im = 22'(upper_from_b[lag] ? upper_im[1] : upper_im[0]);
+
+    wc_clock_gate low_gate (
+      .clk         (clk),
+      .enable      (lower_add[lag] | lag_clear),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    wc_clock_gate high_gate (
+      .clk         (clk),
+      .enable      (upper_add[lag] | lag_clear),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      if (lag_clear) begin
+        {carry_re, low_re} <= 23'd0;
+        {carry_im, low_im} <= 23'd0;
+      end
+      else begin
+        {carry_re, low_re} <= {1'b0, low_re} + {1'b0, add_re};
+        {carry_im, low_im} <= {1'b0, low_im} + {1'b0, add_im};
+      end
+    end
+
+    always_ff @(posedge high_clk) begin
+      if (lag_clear) begin
+        high_re <= 22'd0;
+        high_im <= 22'd0;
+      end
+      else begin
+        high_re <= high_re + add_upper_re + 22'(carry_re);
+        high_im <= high_im + add_upper_im + 22'(carry_im);
+      end
+    end
+
+    assign burst_r[lag] = {high_im, low_im, high_re, low_re};
+  end
+
+  assign busy = in_valid | (access_role != 4'd0) | (fetch_role != 4'd0) | operand_active
+              | (product_role != 4'd0) | (sum_role != 4'd0) | (upper_role != 4'd0) | burst_done;
+
+endmodule

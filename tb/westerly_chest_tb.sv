@@ -1,0 +1,728 @@
+// =============================================================================
+// westerly_chest_tb.sv : self-checking top-level testbench
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+module westerly_chest_tb;
+
+  // ---------------------------------------------------------------------------
+  // Limits and step codes
+  // ---------------------------------------------------------------------------
+  localparam int     MAX_STEPS     = 131072;
+  localparam int     MAX_BEATS     = 262144;
+  localparam longint STALL_LIMIT   = 50000;
+  localparam longint CYCLE_LIMIT   = 1000000;
+  localparam int     ERROR_LIMIT   = 8;
+  localparam int     END_IDLE      = 2000;
+  localparam int     PILOT_GAP_PCT = 20;
+
+  // Core edges after core_rst_n falls by which tvalid must be low: two
+  // synchronizer stages, the logic reset register and the port register.
+  localparam int     RESET_SETTLE  = 6;
+
+  localparam logic [7:0] OP_PILOT       = 8'h01;
+  localparam logic [7:0] OP_WRITE       = 8'h02;
+  localparam logic [7:0] OP_READ        = 8'h03;
+  localparam logic [7:0] OP_WAIT_BEATS  = 8'h04;
+  localparam logic [7:0] OP_CORE_RESET  = 8'h05;
+  localparam logic [7:0] OP_LITE_RESET  = 8'h06;
+  localparam logic [7:0] OP_IDLE        = 8'h07;
+  localparam logic [7:0] OP_WAIT_PILOTS = 8'h08;
+  localparam logic [7:0] OP_READY       = 8'h09;
+  localparam logic [7:0] OP_EXPECT_HOLD = 8'h0A;
+  localparam logic [7:0] OP_END         = 8'h0F;
+
+  localparam logic [135:0] EXPECT_END = '1;
+
+  // ---------------------------------------------------------------------------
+  // Run options
+  // ---------------------------------------------------------------------------
+  string       case_name = "workload";
+  int unsigned seed      = 1;
+  real         period_ns = 1.0;
+  bit          workload  = 1'b0;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+  logic core_clk = 1'b0;
+  logic lite_clk = 1'b0;
+
+  // lite_clk toggles on every core_clk rising edge, so the two stay in phase
+  // with a lite rising edge on every other core rising edge.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      lite_clk = ~lite_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  longint unsigned cycle = 0;
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+  logic         core_rst_n = 1'b0;
+  logic         lite_rst_n = 1'b0;
+
+  logic [127:0] s_axis_pilot_tdata  = '0;
+  logic [10:0]  s_axis_pilot_tuser  = '0;
+  logic         s_axis_pilot_tlast  = 1'b0;
+  logic         s_axis_pilot_tvalid = 1'b0;
+  logic         s_axis_pilot_tready;
+
+  logic [127:0] m_axis_est_tdata;
+  logic [3:0]   m_axis_est_tuser;
+  logic         m_axis_est_tlast;
+  logic         m_axis_est_tvalid;
+  logic         m_axis_est_tready = 1'b1;
+
+  logic [11:0]  s_axil_awaddr  = '0;
+  logic         s_axil_awvalid = 1'b0;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata   = '0;
+  logic [3:0]   s_axil_wstrb   = '0;
+  logic         s_axil_wvalid  = 1'b0;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready  = 1'b0;
+  logic [11:0]  s_axil_araddr  = '0;
+  logic         s_axil_arvalid = 1'b0;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready  = 1'b0;
+
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  westerly_chest dut (
+    .core_clk            (core_clk),
+    .lite_clk            (lite_clk),
+    .core_rst_n          (core_rst_n),
+    .lite_rst_n          (lite_rst_n),
+    .s_axis_pilot_tdata  (s_axis_pilot_tdata),
+    .s_axis_pilot_tuser  (s_axis_pilot_tuser),
+    .s_axis_pilot_tlast  (s_axis_pilot_tlast),
+    .s_axis_pilot_tvalid (s_axis_pilot_tvalid),
+    .s_axis_pilot_tready (s_axis_pilot_tready),
+    .m_axis_est_tdata    (m_axis_est_tdata),
+    .m_axis_est_tuser    (m_axis_est_tuser),
+    .m_axis_est_tlast    (m_axis_est_tlast),
+    .m_axis_est_tvalid   (m_axis_est_tvalid),
+    .m_axis_est_tready   (m_axis_est_tready),
+    .s_axil_awaddr       (s_axil_awaddr),
+    .s_axil_awvalid      (s_axil_awvalid),
+    .s_axil_awready      (s_axil_awready),
+    .s_axil_wdata        (s_axil_wdata),
+    .s_axil_wstrb        (s_axil_wstrb),
+    .s_axil_wvalid       (s_axil_wvalid),
+    .s_axil_wready       (s_axil_wready),
+    .s_axil_bresp        (s_axil_bresp),
+    .s_axil_bvalid       (s_axil_bvalid),
+    .s_axil_bready       (s_axil_bready),
+    .s_axil_araddr       (s_axil_araddr),
+    .s_axil_arvalid      (s_axil_arvalid),
+    .s_axil_arready      (s_axil_arready),
+    .s_axil_rdata        (s_axil_rdata),
+    .s_axil_rresp        (s_axil_rresp),
+    .s_axil_rvalid       (s_axil_rvalid),
+    .s_axil_rready       (s_axil_rready),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Case files
+  // ---------------------------------------------------------------------------
+  logic [175:0] steps          [MAX_STEPS];
+  logic [135:0] expected_beats [MAX_BEATS];
+
+  // ---------------------------------------------------------------------------
+  // Run state
+  // ---------------------------------------------------------------------------
+  bit              checking          = 1'b0;
+  bit              finished          = 1'b0;
+  int              error_count       = 0;
+  int              step_index        = 0;
+  longint unsigned progress_cycle    = 0;
+
+  int unsigned     expect_index      = 0;
+  int unsigned     beats_received    = 0;
+  bit              boundary_active   = 1'b0;
+  int unsigned     reset_boundary    = 0;
+  int unsigned     slot_count        = 0;
+  int unsigned     slot_beats        = 0;
+  longint unsigned slot_cycles       = 0;
+
+  int unsigned     pilots_queued     = 0;
+  int unsigned     pilots_accepted   = 0;
+  int unsigned     axil_accesses     = 0;
+
+  int unsigned     core_reset_cycles = 20;
+  int unsigned     lite_reset_cycles = 10;
+
+  // ---------------------------------------------------------------------------
+  // Errors and run end
+  // ---------------------------------------------------------------------------
+  task automatic print_figures();
+    real lane_rate;
+    real throughput;
+    $display("FIGURE cycles %0d", cycle);
+    if (workload) begin
+      lane_rate = wc_pkg::LANES / 4.0;
+      if (lane_rate > 0.70)
+        lane_rate = 0.70;
+      throughput = (slot_cycles == 0) ? 0.0 : 100.0 * slot_beats / slot_cycles / lane_rate;
+      $display("FIGURE throughput_pct %0.2f", throughput);
+    end
+  endtask
+
+  // After $finish Verilator completes the current time step, so later
+  // reports are suppressed to keep the verdict on the last line.
+  task automatic finish_run(input bit passed);
+    if (finished)
+      return;
+    $display("case %s: %0d errors, %0d beats, %0d pilot beats, %0d register accesses, %0d slots, step %0d",
+             case_name, error_count, beats_received, pilots_accepted, axil_accesses, slot_count, step_index);
+    print_figures();
+    if (passed)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    finished = 1'b1;
+    $finish;
+  endtask
+
+  task automatic report_error(input string message);
+    if (finished)
+      return;
+    error_count = error_count + 1;
+    $display("ERROR cycle %0d step %0d: %s", cycle, step_index, message);
+    if (error_count >= ERROR_LIMIT)
+      finish_run(1'b0);
+  endtask
+
+  task automatic abort_run(input string message);
+    report_error(message);
+    finish_run(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random sources
+  // ---------------------------------------------------------------------------
+  function automatic int unsigned next_random(inout int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  int unsigned pilot_random = 32'h1;
+  int unsigned ready_random = 32'h2;
+  int unsigned axil_random  = 32'h3;
+
+  // ---------------------------------------------------------------------------
+  // Watchdog
+  // ---------------------------------------------------------------------------
+  bit ready_forced_low = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (cycle > CYCLE_LIMIT)
+      abort_run($sformatf("watchdog: run exceeds %0d cycles", CYCLE_LIMIT));
+  end
+
+  task automatic check_stall(input string what);
+    if (ready_forced_low)
+      progress_cycle = cycle;
+    if (cycle - progress_cycle > STALL_LIMIT)
+      abort_run($sformatf("watchdog: no progress for %0d cycles in %s", STALL_LIMIT, what));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Pilot driver
+  // ---------------------------------------------------------------------------
+  logic [139:0] pilot_queue [$];
+  bit           pilot_flush     = 1'b0;
+
+  bit           hold_armed      = 1'b0;
+  int unsigned  hold_cycles     = 0;
+  int unsigned  hold_run        = 0;
+  int unsigned  hold_accepted   = 0;
+
+  always @(posedge core_clk) begin
+    logic [139:0] beat;
+    bit           transfer;
+    bit           gap;
+
+    transfer = s_axis_pilot_tvalid && s_axis_pilot_tready;
+    if (transfer) begin
+      pilots_accepted = pilots_accepted + 1;
+      progress_cycle  = cycle;
+    end
+
+    // DMRS hold
+    if (s_axis_pilot_tvalid && !s_axis_pilot_tready)
+      hold_run = hold_run + 1;
+    else
+      hold_run = 0;
+    if (hold_armed) begin
+      if (transfer)
+        hold_accepted = hold_accepted + 1;
+      if (hold_run >= hold_cycles)
+        hold_armed = 1'b0;
+      else if (hold_accepted != 0 && pilots_accepted == pilots_queued) begin
+        hold_armed = 1'b0;
+        report_error($sformatf("pilot tready was not held low for %0d cycles", hold_cycles));
+      end
+    end
+
+    // Queue flush on a core reset
+    if (pilot_flush) begin
+      pilot_queue.delete();
+      pilots_queued = pilots_accepted;
+      pilot_flush   = 1'b0;
+      s_axis_pilot_tvalid <= 1'b0;
+    end
+    else if (transfer || !s_axis_pilot_tvalid) begin
+      gap = !workload && (next_random(pilot_random) % 100 < PILOT_GAP_PCT);
+      if (pilot_queue.size() != 0 && !gap) begin
+        beat = pilot_queue.pop_front();
+        s_axis_pilot_tdata  <= beat[127:0];
+        s_axis_pilot_tuser  <= beat[138:128];
+        s_axis_pilot_tlast  <= beat[139];
+        s_axis_pilot_tvalid <= 1'b1;
+      end
+      else
+        s_axis_pilot_tvalid <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Equalizer sink
+  // ---------------------------------------------------------------------------
+  logic [7:0]  ready_mode    = 8'd0;
+  logic [7:0]  ready_percent = 8'd0;
+  logic [7:0]  ready_period  = 8'd0;
+  int unsigned ready_count   = 0;
+
+  always @(posedge core_clk) begin
+    ready_forced_low = 1'b0;
+    case (ready_mode)
+      8'd1: m_axis_est_tready <= (next_random(ready_random) % 100) >= ready_percent;
+      8'd2: m_axis_est_tready <= !m_axis_est_tready;
+      8'd3: begin
+        ready_count = ready_count + 1;
+        if (ready_count >= ready_period) begin
+          ready_count = 0;
+          m_axis_est_tready <= 1'b0;
+        end
+        else
+          m_axis_est_tready <= 1'b1;
+      end
+      8'd4: begin
+        if (ready_count != 0) begin
+          ready_count      = ready_count - 1;
+          ready_forced_low = 1'b1;
+          m_axis_est_tready <= 1'b0;
+        end
+        else begin
+          ready_mode = 8'd0;
+          m_axis_est_tready <= 1'b1;
+        end
+      end
+      default: m_axis_est_tready <= 1'b1;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Estimate checker
+  // ---------------------------------------------------------------------------
+  logic            ready_previous = 1'b0;
+  bit              slot_open      = 1'b0;
+  longint unsigned slot_first     = 0;
+  int unsigned     slot_open_beats = 0;
+
+  always @(posedge core_clk) begin
+    logic [135:0] received;
+    logic [135:0] expected;
+
+    if (checking && m_axis_est_tvalid) begin
+      received       = {3'b000, m_axis_est_tlast, m_axis_est_tuser, m_axis_est_tdata};
+      beats_received = beats_received + 1;
+      progress_cycle = cycle;
+
+      // Beat against the expected stream
+      expected = expected_beats[expect_index];
+      if (expected === EXPECT_END)
+        report_error($sformatf("beat %0d after the last expected beat: received %h", expect_index, received));
+      else if (boundary_active && expect_index >= reset_boundary)
+        report_error($sformatf("beat %0d of the dropped slot in core reset: received %h", expect_index,
+                               received));
+      else if (received !== expected)
+        report_error($sformatf("beat %0d mismatch: expected %h received %h", expect_index, expected, received));
+      expect_index = expect_index + 1;
+
+      // Slot span for the throughput figure
+      if (!slot_open) begin
+        slot_open       = 1'b1;
+        slot_first      = cycle;
+        slot_open_beats = 0;
+      end
+      slot_open_beats = slot_open_beats + 1;
+      if (m_axis_est_tlast) begin
+        slot_open   = 1'b0;
+        slot_count  = slot_count + 1;
+        slot_beats  = slot_beats + slot_open_beats;
+        slot_cycles = slot_cycles + (cycle - slot_first + 1);
+      end
+    end
+
+    // Estimate handshake rule
+    if (checking && m_axis_est_tvalid && !ready_previous)
+      report_error("m_axis_est_tvalid high after a cycle with m_axis_est_tready low");
+    ready_previous <= m_axis_est_tready;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Estimate stream around a core reset
+  // ---------------------------------------------------------------------------
+  bit          reset_low        = 1'b0;
+  int unsigned edges_since_fall = 100000;
+  int unsigned edges_since_rise = 100000;
+
+  // tvalid must be low from RESET_SETTLE edges after core_rst_n falls until
+  // four edges after it rises, which is still inside the stretched logic reset.
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      if (!reset_low)
+        edges_since_fall = 0;
+      reset_low        = 1'b1;
+      edges_since_rise = 0;
+    end
+    else begin
+      reset_low = 1'b0;
+      if (edges_since_rise < 100000)
+        edges_since_rise = edges_since_rise + 1;
+    end
+    if (edges_since_fall < 100000)
+      edges_since_fall = edges_since_fall + 1;
+
+    if (checking && m_axis_est_tvalid && edges_since_fall > RESET_SETTLE && edges_since_rise <= 4)
+      report_error("m_axis_est_tvalid high late in core reset");
+  end
+
+  // ---------------------------------------------------------------------------
+  // Control outputs known after reset
+  // ---------------------------------------------------------------------------
+  always @(posedge core_clk) begin
+    if (checking && $isunknown({s_axis_pilot_tready, m_axis_est_tvalid, s_axil_awready, s_axil_wready,
+                                s_axil_bvalid, s_axil_arready, s_axil_rvalid}))
+      report_error($sformatf("control output unknown: pilot tready %b, est tvalid %b, aw/w/b/ar/r %b%b%b%b%b",
+                             s_axis_pilot_tready, m_axis_est_tvalid, s_axil_awready, s_axil_wready,
+                             s_axil_bvalid, s_axil_arready, s_axil_rvalid));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset drivers
+  // ---------------------------------------------------------------------------
+  // Pins are driven only from clocked processes, never from the step
+  // sequencer. Verilator can commit a nonblocking assignment made in a resumed
+  // task before the design samples the same edge.
+  always @(posedge core_clk) begin
+    if (core_reset_cycles != 0) begin
+      core_reset_cycles = core_reset_cycles - 1;
+      core_rst_n <= 1'b0;
+    end
+    else
+      core_rst_n <= 1'b1;
+  end
+
+  always @(posedge lite_clk) begin
+    if (lite_reset_cycles != 0) begin
+      lite_reset_cycles = lite_reset_cycles - 1;
+      lite_rst_n <= 1'b0;
+    end
+    else
+      lite_rst_n <= 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master
+  // ---------------------------------------------------------------------------
+  typedef enum logic [1:0] {
+    AXIL_IDLE,
+    AXIL_ADDRESS,
+    AXIL_DELAY,
+    AXIL_RESPONSE
+  } axil_state_t;
+
+  axil_state_t axil_state      = AXIL_IDLE;
+  bit          axil_busy       = 1'b0;
+  bit          axil_write      = 1'b0;
+  logic [11:0] axil_address    = '0;
+  logic [31:0] axil_data       = '0;
+  logic [1:0]  axil_response   = '0;
+  bit          axil_address_done;
+  bit          axil_data_done;
+  int unsigned axil_wait       = 0;
+
+  always @(posedge lite_clk) begin
+    if (lite_reset_cycles != 0) begin
+      axil_state = AXIL_IDLE;
+      axil_busy  = 1'b0;
+      s_axil_awvalid <= 1'b0;
+      s_axil_wvalid  <= 1'b0;
+      s_axil_arvalid <= 1'b0;
+      s_axil_bready  <= 1'b0;
+      s_axil_rready  <= 1'b0;
+    end
+    else begin
+      case (axil_state)
+        AXIL_IDLE: begin
+          if (axil_busy) begin
+            axil_address_done = 1'b0;
+            axil_data_done    = !axil_write;
+            if (axil_write) begin
+              s_axil_awaddr  <= axil_address;
+              s_axil_awvalid <= 1'b1;
+              s_axil_wdata   <= axil_data;
+              s_axil_wstrb   <= 4'hf;
+              s_axil_wvalid  <= 1'b1;
+            end
+            else begin
+              s_axil_araddr  <= axil_address;
+              s_axil_arvalid <= 1'b1;
+            end
+            axil_state = AXIL_ADDRESS;
+          end
+        end
+
+        AXIL_ADDRESS: begin
+          if (axil_write && s_axil_awready) begin
+            axil_address_done = 1'b1;
+            s_axil_awvalid <= 1'b0;
+          end
+          if (axil_write && s_axil_wready) begin
+            axil_data_done = 1'b1;
+            s_axil_wvalid <= 1'b0;
+          end
+          if (!axil_write && s_axil_arready) begin
+            axil_address_done = 1'b1;
+            s_axil_arvalid <= 1'b0;
+          end
+          if (axil_address_done && axil_data_done) begin
+            progress_cycle = cycle;
+            axil_wait      = workload ? 0 : next_random(axil_random) % 3;
+            axil_state     = AXIL_DELAY;
+          end
+        end
+
+        AXIL_DELAY: begin
+          if (axil_wait != 0)
+            axil_wait = axil_wait - 1;
+          else begin
+            s_axil_bready <= axil_write;
+            s_axil_rready <= !axil_write;
+            axil_state = AXIL_RESPONSE;
+          end
+        end
+
+        AXIL_RESPONSE: begin
+          if (axil_write && s_axil_bvalid) begin
+            axil_response = s_axil_bresp;
+            s_axil_bready <= 1'b0;
+          end
+          if (!axil_write && s_axil_rvalid) begin
+            axil_response = s_axil_rresp;
+            axil_data     = s_axil_rdata;
+            s_axil_rready <= 1'b0;
+          end
+          if (axil_write ? s_axil_bvalid : s_axil_rvalid) begin
+            progress_cycle = cycle;
+            axil_accesses  = axil_accesses + 1;
+            axil_busy      = 1'b0;
+            axil_state     = AXIL_IDLE;
+          end
+        end
+
+        default:
+          axil_state = AXIL_IDLE;
+      endcase
+    end
+  end
+
+  task automatic axil_access(input bit write, input logic [11:0] address, input logic [31:0] data);
+    axil_write   = write;
+    axil_address = address;
+    axil_data    = data;
+    axil_busy    = 1'b1;
+    while (axil_busy) begin
+      @(posedge core_clk);
+      check_stall($sformatf("%s of %h", write ? "write" : "read", address));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Step sequencer
+  // ---------------------------------------------------------------------------
+  task automatic wait_core(input int unsigned count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic run_step(input logic [175:0] word);
+    case (word[175:168])
+      OP_PILOT: begin
+        pilot_queue.push_back(word[139:0]);
+        pilots_queued = pilots_queued + 1;
+      end
+
+      OP_WRITE: begin
+        axil_access(1'b1, word[43:32], word[31:0]);
+        if (axil_response !== word[49:48])
+          report_error($sformatf("write %h to %h: bresp %b, expected %b", word[31:0], word[43:32], axil_response,
+                                 word[49:48]));
+      end
+
+      OP_READ: begin
+        axil_access(1'b0, word[43:32], word[31:0]);
+        if (axil_response !== word[97:96])
+          report_error($sformatf("read %h: rresp %b, expected %b", word[43:32], axil_response, word[97:96]));
+        if ((axil_data & word[95:64]) !== (word[31:0] & word[95:64]))
+          report_error($sformatf("read %h: data %h, expected %h under mask %h", word[43:32], axil_data, word[31:0],
+                                 word[95:64]));
+      end
+
+      OP_WAIT_BEATS: begin
+        while (expect_index < word[31:0]) begin
+          @(posedge core_clk);
+          check_stall($sformatf("wait for beat %0d", word[31:0]));
+        end
+      end
+
+      OP_CORE_RESET: begin
+        if (expect_index > word[63:32])
+          report_error($sformatf("%0d beats received before a core reset, at most %0d expected", expect_index,
+                                 word[63:32]));
+        reset_boundary    = word[63:32];
+        boundary_active   = 1'b1;
+        pilot_flush       = word[64];
+        core_reset_cycles = 32'(word[15:0]);
+        while (core_reset_cycles != 0)
+          @(posedge core_clk);
+        expect_index    = reset_boundary;
+        boundary_active = 1'b0;
+        slot_open       = 1'b0;
+        progress_cycle  = cycle;
+      end
+
+      OP_LITE_RESET: begin
+        lite_reset_cycles = 32'(word[15:0]);
+        while (lite_reset_cycles != 0)
+          @(posedge core_clk);
+        progress_cycle = cycle;
+      end
+
+      OP_IDLE: begin
+        wait_core(word[31:0]);
+        progress_cycle = cycle;
+      end
+
+      OP_WAIT_PILOTS: begin
+        while (pilots_accepted != pilots_queued) begin
+          @(posedge core_clk);
+          check_stall("wait for pilot beats");
+        end
+      end
+
+      OP_READY: begin
+        ready_mode    = word[7:0];
+        ready_percent = word[15:8];
+        ready_period  = word[23:16];
+        ready_count   = (word[7:0] == 8'd4) ? word[55:24] : 0;
+      end
+
+      OP_EXPECT_HOLD: begin
+        hold_armed    = 1'b1;
+        hold_cycles   = word[31:0];
+        hold_accepted = 0;
+      end
+
+      default:
+        abort_run($sformatf("unknown step code %h", word[175:168]));
+    endcase
+  endtask
+
+  task automatic run_end();
+    while (expected_beats[expect_index] !== EXPECT_END) begin
+      @(posedge core_clk);
+      check_stall($sformatf("wait for beat %0d at the end", expect_index));
+    end
+    wait_core(END_IDLE);
+    if (hold_armed)
+      report_error($sformatf("pilot tready was not held low for %0d cycles", hold_cycles));
+    finish_run(error_count == 0);
+    forever
+      @(posedge core_clk);
+  endtask
+
+  initial begin
+    string steps_file;
+    string expect_file;
+    int    last_beat;
+
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    workload     = (case_name == "workload");
+    pilot_random = pilot_random ^ (seed * 32'h9e3779b9);
+    ready_random = ready_random ^ (seed * 32'h85ebca6b);
+    axil_random  = axil_random ^ (seed * 32'hc2b2ae35);
+
+    // Case files
+    foreach (steps[i])
+      steps[i] = '0;
+    foreach (expected_beats[i])
+      expected_beats[i] = '0;
+    steps_file  = {"tests/cases/", case_name, "/steps.hex"};
+    expect_file = {"tests/cases/", case_name, "/expect.hex"};
+    $readmemh(steps_file, steps);
+    $readmemh(expect_file, expected_beats);
+    last_beat = -1;
+    foreach (expected_beats[i])
+      if (last_beat < 0 && expected_beats[i] === EXPECT_END)
+        last_beat = i;
+    if (steps[0][175:168] == 8'h00)
+      abort_run($sformatf("no steps read from %s", steps_file));
+    if (last_beat < 0)
+      abort_run($sformatf("no end line in %s", expect_file));
+
+    // Power-on reset of both domains
+    while (core_reset_cycles != 0 || lite_reset_cycles != 0)
+      @(posedge core_clk);
+    $display("case %s: seed %0d, period %0.3f ns, %0d expected beats, LANES %0d", case_name, seed, period_ns,
+             last_beat, wc_pkg::LANES);
+    checking       = 1'b1;
+    progress_cycle = cycle;
+
+    for (step_index = 0; step_index < MAX_STEPS; step_index++) begin
+      if (steps[step_index][175:168] == OP_END)
+        run_end();
+      run_step(steps[step_index]);
+    end
+    abort_run("step list has no END");
+  end
+
+endmodule

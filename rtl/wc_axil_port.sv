@@ -40,21 +40,21 @@ module wc_axil_port (
   // ---------------------------------------------------------------------------
   // Core reset window
   // ---------------------------------------------------------------------------
-  logic [1:0] core_tail;
+  logic [2:0] core_tail;
   logic       core_block;
 
-  // The core logic reset outlasts core_rst_seen by four core cycles, so the
-  // readies stay low for two more lite cycles after it falls.
+  // The core logic reset outlasts core_rst_seen by seven core cycles, so the
+  // readies stay low for four more lite cycles after it falls.
   always_ff @(posedge clk) begin
     if (rst)
-      core_tail <= 2'd0;
+      core_tail <= 3'd0;
     else if (core_rst_seen)
-      core_tail <= 2'd2;
-    else if (core_tail != 2'd0)
-      core_tail <= core_tail - 2'd1;
+      core_tail <= 3'd4;
+    else if (core_tail != 3'd0)
+      core_tail <= core_tail - 3'd1;
   end
 
-  assign core_block = core_rst_seen || (core_tail != 2'd0);
+  assign core_block = core_rst_seen || (core_tail != 3'd0);
 
   // ---------------------------------------------------------------------------
   // Handover state

@@ -55,7 +55,7 @@ module westerly_chest
   // ---------------------------------------------------------------------------
   logic       core_rst_n_sync;
   logic       core_rst_seen;
-  logic [2:0] core_rst_delay;
+  logic [5:0] core_rst_delay;
   logic       core_rst_next;
   logic       rst;
   logic       lite_rst_n_sync;
@@ -69,13 +69,14 @@ module westerly_chest
 
   assign core_rst_seen = ~core_rst_n_sync;
 
-  // The logic reset runs four cycles past core_rst_seen, which the lite side
-  // covers with its own tail, so no AXI access reaches a core still in reset.
+  // The logic reset starts three cycles after core_rst_seen, so the lite side
+  // has dropped its readies by then, and ends seven cycles after it, inside the
+  // lite side's own tail. No AXI access is accepted while the core is in reset.
   always_ff @(posedge core_clk) begin
-    core_rst_delay <= {core_rst_delay[1:0], core_rst_seen};
+    core_rst_delay <= {core_rst_delay[4:0], core_rst_seen};
   end
 
-  assign core_rst_next = core_rst_seen | (|core_rst_delay);
+  assign core_rst_next = |core_rst_delay[5:1];
 
   always_ff @(posedge core_clk) begin
     rst <= core_rst_next;

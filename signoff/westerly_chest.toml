@@ -1,0 +1,54 @@
+# ==============================================================================
+# westerly_chest.toml : sign-off configuration of the estimator block
+# ==============================================================================
+
+include = "signoff/westerly_chest.limits.toml"
+design  = "design.json"
+
+related_clocks = [["core_clk", "lite_clk"]]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[files]
+synth = "build/flow/main/1_synth.v"
+odb   = "build/flow/main/6_final.odb"
+gds   = "build/flow/main/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/westerly_chest.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/westerly_chest.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops after floorplan and the chains are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n", "lite_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into a two-stage synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "lite_rst_n"]
+modes  = ["shift"]
+reason = "in shift the second synchronizer stage loads its scan input, so the reset pin reaches only the first stage, which is kept out of the chains"

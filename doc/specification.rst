@@ -38,8 +38,8 @@ Core clock                             1.0 GHz (core_clk)
 AXI4-Lite clock                        500 MHz (lite_clk), divided at the source
 Pilot stream                           AXI4-Stream, 128 bits, one tone a beat
 Estimate stream                        AXI4-Stream, 128 bits, one tone and symbol a beat
-Output lanes (LANES)                   2 (parameter, 1 to 4)
-Slot output time, 69 PRB               23,184 cycles at LANES = 2
+Output lanes (LANES)                   1 (parameter, 1 to 4)
+Slot output time, 69 PRB               46,368 cycles at LANES = 1
 DMRS symbol absorption, 69 PRB         3,312 cycles
 SRAM macros                            2 fakeram_256x128, 7 fakeram_256x64
 Process                                ASAP7, SS 0.63 V 100 C for setup
@@ -76,8 +76,8 @@ the slot that held it. TRS beats wait only behind a held DMRS beat.
 The output phase of a slot starts when all of its configured DMRS symbols have been absorbed, and no
 TABLE_LOCK grant is held. A slot-start beat ends the previous slot. If that slot absorbed at least one but
 fewer than its configured DMRS symbols, STATUS.short_slot is set and its output phase starts with the
-symbols it has. A slot that absorbed no DMRS symbol sends nothing. At 69 PRBs a slot needs about 35,000
-cycles of the 500,000 in a 0.5 ms slot.
+symbols it has. A slot that absorbed no DMRS symbol sends nothing. At 69 PRBs and LANES = 1 a slot needs
+about 58,000 cycles of the 500,000 in a 0.5 ms slot.
 
 2.2 TRS burst
 -------------
@@ -151,8 +151,10 @@ phasor of section 3.3. The steps are:
    ng = min(65535, NG >> 10), in units of 2^-10. The set of cluster c is the number of its three
    thresholds TH[c][0..2] that ng exceeds.
 
-From a request with no grid search pending, the solver writes the buffer in 1,200 cycles or less. A grid
-search that is pending or running is finished first, and the bound with it is 4,000 cycles.
+From a request with no grid search pending, the solver writes the buffer in 421 to 851 cycles (N = 1 to 4).
+A grid search that is pending or running is finished first, which brings the worst case to 1,911 cycles,
+against the bound of 4,000. A burst that completes while a search runs replaces any burst still waiting,
+so the newest burst is always searched next.
 
 2.5 Solve stage
 ---------------
@@ -167,7 +169,9 @@ the word is written back:
    new_c = sat16(old_c + rnd(G[c][i] * y, 14))        per part, c = 0 and 1
 
 old is taken as 0 for the first matched symbol of the slot. Reads and write-backs alternate on the single
-port, so a beat takes eight cycles.
+port, so a beat takes eight cycles. A symbol that matches an index already absorbed is accumulated again
+and not flagged. Once the slot has absorbed N distinct symbols its output phase starts, and any further
+DMRS symbol of the same slot is discarded.
 
 2.6 Output lanes
 ----------------
@@ -236,16 +240,28 @@ pilots.
 ---------------
 
 The lanes issue a beat only when the FIFO has room for it and for every beat in flight, so the lanes never
-stall and the FIFO never overflows. With LANES = 2 the lanes fill the FIFO at half a beat a cycle, and the
-equalizer drains it on 70% of cycles or more. The FIFO has 16 entries.
+stall and the FIFO never overflows. A beat reaches the FIFO 15 + j cycles after its group starts in lane j.
+The FIFO has 8 x LANES entries of 133 bits (data, symbol and last). With LANES = 1 the lane fills it at a
+quarter of a beat a cycle, and the equalizer drains it on 70% of cycles or more, so the lane never waits
+for long.
 
 4.4 Solver cycle bound
 ----------------------
 
-The grid search evaluates 64 points of four lags twice (once for g1, once for g2). The pseudoinverse,
-phasor table and set choice take about 1,000 cycles more. The bound is 4,000 cycles from the request.
+The solver has one multiply-accumulate pipeline. The grid search evaluates 64 points of four lags in two
+passes (one for g1, one for g2) in about 1,060 cycles. The pseudoinverse, phasor table and set choice take
+421 to 851 cycles. The bound of 4,000 cycles from the request holds with a grid search in front.
 
-4.5 Outline
+4.5 Number of lanes
+-------------------
+
+A lane forms 40 real 12x16 products a cycle. The first synthesis (yosys with the SS LVT library) mapped one
+such product to about 790 cells, so one lane with its tap window, sequencer and FIFO came to about 49,600
+cells and two lanes to about 92,300. The whole block synthesised to 86,500 cells at LANES = 1 and 128,700 at
+LANES = 2. LANES = 1 gives the placed count nearest the 48,000-cell estimate, so it is the chosen value. Its
+output rate of a quarter beat a cycle keeps a 69-PRB slot well inside the 0.5 ms slot time.
+
+4.6 Outline
 -----------
 
 The core area of the L is the cell and macro area over the starting utilisation of 0.53, with scan flops

@@ -125,7 +125,7 @@ module wc_solve_stage
   always_ff @(posedge clk) begin
     if (decide) begin
       symbol_clear  <= slot_fresh;
-      matched_index  <= found_index;
+      matched_index <= found_index;
     end
   end
 

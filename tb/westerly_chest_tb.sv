@@ -31,6 +31,8 @@ module westerly_chest_tb;
   localparam logic [7:0] OP_WAIT_PILOTS = 8'h08;
   localparam logic [7:0] OP_READY       = 8'h09;
   localparam logic [7:0] OP_EXPECT_HOLD = 8'h0A;
+  localparam logic [7:0] OP_UNANSWERED  = 8'h0B;
+  localparam logic [7:0] OP_READ_PAIR   = 8'h0C;
   localparam logic [7:0] OP_END         = 8'h0F;
 
   localparam logic [135:0] EXPECT_END = '1;
@@ -462,11 +464,13 @@ module westerly_chest_tb;
   // ---------------------------------------------------------------------------
   // AXI4-Lite master
   // ---------------------------------------------------------------------------
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     AXIL_IDLE,
     AXIL_ADDRESS,
     AXIL_DELAY,
-    AXIL_RESPONSE
+    AXIL_RESPONSE,
+    AXIL_OPEN,
+    AXIL_PAIR
   } axil_state_t;
 
   axil_state_t axil_state      = AXIL_IDLE;
@@ -479,10 +483,23 @@ module westerly_chest_tb;
   bit          axil_data_done;
   int unsigned axil_wait       = 0;
 
+  // Response left pending, and back-to-back read pair
+  bit          axil_open       = 1'b0;
+  bit          axil_open_wait  = 1'b0;
+  bit          axil_pair       = 1'b0;
+  logic [11:0] pair_address    = '0;
+  int unsigned pair_hold       = 0;
+  int unsigned pair_sent       = 0;
+  int unsigned pair_taken      = 0;
+  logic [31:0] pair_data [2];
+  logic [1:0]  pair_response [2];
+
   always @(posedge lite_clk) begin
     if (lite_reset_cycles != 0) begin
       axil_state = AXIL_IDLE;
       axil_busy  = 1'b0;
+      axil_open  = 1'b0;
+      axil_pair  = 1'b0;
       s_axil_awvalid <= 1'b0;
       s_axil_wvalid  <= 1'b0;
       s_axil_arvalid <= 1'b0;
@@ -506,7 +523,13 @@ module westerly_chest_tb;
               s_axil_araddr  <= axil_address;
               s_axil_arvalid <= 1'b1;
             end
-            axil_state = AXIL_ADDRESS;
+            if (axil_pair) begin
+              pair_sent  = 0;
+              pair_taken = 0;
+              axil_state = AXIL_PAIR;
+            end
+            else
+              axil_state = AXIL_ADDRESS;
           end
         end
 
@@ -526,7 +549,55 @@ module westerly_chest_tb;
           if (axil_address_done && axil_data_done) begin
             progress_cycle = cycle;
             axil_wait      = workload ? 0 : next_random(axil_random) % 3;
-            axil_state     = AXIL_DELAY;
+            axil_state     = axil_open ? AXIL_OPEN : AXIL_DELAY;
+          end
+        end
+
+        // The response is never taken, so it stays pending
+        AXIL_OPEN: begin
+          if (!axil_open_wait || (axil_write ? s_axil_bvalid : s_axil_rvalid)) begin
+            progress_cycle = cycle;
+            axil_accesses  = axil_accesses + 1;
+            axil_open      = 1'b0;
+            axil_busy      = 1'b0;
+            axil_state     = AXIL_IDLE;
+          end
+        end
+
+        // arvalid stays high from the first address into the second, while
+        // rready is held low for pair_hold cycles after the start
+        AXIL_PAIR: begin
+          if (s_axil_arvalid && s_axil_arready) begin
+            progress_cycle = cycle;
+            pair_sent      = pair_sent + 1;
+            if (pair_sent == 1)
+              s_axil_araddr <= pair_address;
+            else
+              s_axil_arvalid <= 1'b0;
+          end
+
+          if (s_axil_rvalid && s_axil_rready) begin
+            progress_cycle = cycle;
+            if (pair_taken < 2) begin
+              pair_data[pair_taken]     = s_axil_rdata;
+              pair_response[pair_taken] = s_axil_rresp;
+            end
+            pair_taken = pair_taken + 1;
+          end
+
+          if (pair_hold != 0) begin
+            pair_hold = pair_hold - 1;
+            s_axil_rready <= 1'b0;
+          end
+          else
+            s_axil_rready <= pair_taken < 2;
+
+          if (pair_taken >= 2 && pair_sent >= 2) begin
+            s_axil_rready <= 1'b0;
+            axil_accesses = axil_accesses + 2;
+            axil_pair     = 1'b0;
+            axil_busy     = 1'b0;
+            axil_state    = AXIL_IDLE;
           end
         end
 
@@ -633,6 +704,9 @@ module westerly_chest_tb;
         lite_reset_cycles = 32'(word[15:0]);
         while (lite_reset_cycles != 0)
           @(posedge core_clk);
+        if (s_axil_bvalid || s_axil_rvalid)
+          report_error($sformatf("bvalid %b rvalid %b still high at the end of a lite reset", s_axil_bvalid,
+                                 s_axil_rvalid));
         progress_cycle = cycle;
       end
 
@@ -659,6 +733,41 @@ module westerly_chest_tb;
         hold_armed    = 1'b1;
         hold_cycles   = word[31:0];
         hold_accepted = 0;
+      end
+
+      // 0x0B UNANSWERED: [64] write, [65] wait for the response, [43:32]
+      // address, [31:0] write data. The step ends after the address (and data)
+      // transfer, or once bvalid or rvalid is high when [65] is set. bready and
+      // rready stay low, so only a reset may follow on the AXI4-Lite side.
+      OP_UNANSWERED: begin
+        axil_open      = 1'b1;
+        axil_open_wait = word[65];
+        axil_access(word[64], word[43:32], word[31:0]);
+      end
+
+      // 0x0C READ_PAIR: first read [43:32] address, [31:0] expected data,
+      // [45:44] expected rresp; second read [107:96], [95:64], [109:108];
+      // [127:112] lite cycles with rready low from the start. arvalid is not
+      // dropped between the two addresses.
+      OP_READ_PAIR: begin
+        axil_pair    = 1'b1;
+        pair_address = word[107:96];
+        pair_hold    = 32'(word[127:112]);
+        axil_access(1'b0, word[43:32], '0);
+        for (int index = 0; index < 2; index++) begin
+          logic [11:0] address;
+          logic [31:0] data;
+          logic [1:0]  response;
+          address  = (index == 0) ? word[43:32] : word[107:96];
+          data     = (index == 0) ? word[31:0] : word[95:64];
+          response = (index == 0) ? word[45:44] : word[109:108];
+          if (pair_response[index] !== response)
+            report_error($sformatf("read %0d of a pair, %h: rresp %b, expected %b", index, address,
+                                   pair_response[index], response));
+          if (pair_data[index] !== data)
+            report_error($sformatf("read %0d of a pair, %h: data %h, expected %h", index, address,
+                                   pair_data[index], data));
+        end
       end
 
       default:

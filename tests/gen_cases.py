@@ -27,6 +27,8 @@ OP_IDLE        = 0x07
 OP_WAIT_PILOTS = 0x08
 OP_READY       = 0x09
 OP_EXPECT_HOLD = 0x0A
+OP_UNANSWERED  = 0x0B
+OP_READ_PAIR   = 0x0C
 OP_END         = 0x0F
 
 READY_ALWAYS   = 0
@@ -138,6 +140,7 @@ class Script:
         self.unsettled_start = False
         self.idle = 1 << 30
         self.grid_moving = False
+        self.response_pending = False
         self.estimate = 0
         self.rng = random.Random(seed)
 
@@ -158,6 +161,7 @@ class Script:
             self.estimate += CYCLES_TRS_BEAT if (tuser >> 4) & 1 else CYCLES_DMRS_BEAT
 
     def write(self, address, data):
+        self.check_access()
         self.check_write(address, data)
         response = self.model.write(address, data & 0xFFFFFFFF)
         self.emit(OP_WRITE, (response << 48) | (address << 32) | (data & 0xFFFFFFFF))
@@ -165,11 +169,35 @@ class Script:
         return response
 
     def read(self, address, mask=0xFFFFFFFF):
+        self.check_access()
         self.check_read(address, mask)
         value, response = self.model.read(address)
         self.emit(OP_READ, (response << 96) | (mask << 64) | (address << 32) | (value & mask))
         self.estimate += CYCLES_ACCESS
         return value
+
+    def read_pair(self, first, second, hold=40):
+        fields = hold << 112
+        for shift, address in ((0, first), (64, second)):
+            self.check_access()
+            self.check_read(address, 0xFFFFFFFF)
+            value, response = self.model.read(address)
+            fields |= ((response << 44) | (address << 32) | value) << shift
+        self.emit(OP_READ_PAIR, fields)
+        self.estimate += 2 * CYCLES_ACCESS + 2 * hold
+
+    def unanswered(self, address, data=0, write=True, wait=True):
+        # A write handed to the core is performed even when a lite reset drops
+        # its response, so the model takes it here.
+        self.check_access()
+        if write:
+            self.check_write(address, data)
+            self.model.write(address, data & 0xFFFFFFFF)
+        else:
+            self.check_read(address, 0xFFFFFFFF)
+        self.emit(OP_UNANSWERED, (int(wait) << 65) | (int(write) << 64) | (address << 32) | (data & 0xFFFFFFFF))
+        self.response_pending = True
+        self.estimate += CYCLES_ACCESS
 
     def wait_beats(self, count=None):
         total = len(self.model.expected)
@@ -215,6 +243,7 @@ class Script:
 
     def lite_reset(self, cycles=8):
         self.emit(OP_LITE_RESET, cycles)
+        self.response_pending = False
         self.estimate += 2 * cycles + 10
 
     def end(self):
@@ -222,6 +251,10 @@ class Script:
         self.estimate += 2000
 
     # --- guards on outcomes that only timing would decide ---------------------
+    def check_access(self):
+        if self.response_pending:
+            raise wc.ModelError("%s: access behind a response left pending" % self.name)
+
     def table_quiet(self):
         starts = self.model.slot_starts
         total = len(self.model.expected)
@@ -355,6 +388,31 @@ def require(condition, message):
         raise wc.ModelError(message)
 
 
+def clamped_tap_sums(model):
+    """Parts of the four-tap sums of the last solved slot that rs16(x, 8)
+    clamps, as (high, low)."""
+    weights = model.solved[-1]
+    high = 0
+    low = 0
+    for k in range(12 * weights.n_prb):
+        w0, pos = wc.tap_window(k, weights.n_prb)
+        for c in range(wc.CLUSTERS if weights.two_slot else 1):
+            for wiener_set in set(weights.sets[c]):
+                base = wiener_set * 32 + pos * 4
+                for a in range(4):
+                    re = 0
+                    im = 0
+                    for t in range(wc.WIENER_TAPS):
+                        wr, wi = model.wiener[base + t]
+                        hr, hi = model.banks[4 * (w0 + t) + a][2 * c: 2 * c + 2]
+                        re += wr * hr - wi * hi
+                        im += wr * hi + wi * hr
+                    for part in (wc.rnd(re, 8), wc.rnd(im, 8)):
+                        high += part > 32767
+                        low += part < -32768
+    return high, low
+
+
 def case_workload():
     s = Script("workload", 1)
     s.load_wiener(TABLE)
@@ -410,6 +468,10 @@ def case_registers():
     for address in (0x030, 0x0FC, 0x200, 0x3FC, 0x600, 0x7F0, 0xFFC):
         s.write(address, 0xFFFFFFFF)
         s.read(address)
+
+    # back-to-back reads with the first response held back
+    s.read_pair(wc.REG_ID, wc.REG_DMRS)
+    s.read_pair(wc.REG_WIENER + 4 * 5, wc.REG_WIENER + 4 * 77, hold=25)
 
     # small slots that set STATUS bits
     s.configure(n_prb=2, dmrs=dmrs_config(2, 11), solver=(8, 2),
@@ -576,6 +638,13 @@ def case_singular():
     s.check_doppler()
     s.check_status()
     s.check_slots()
+
+    # four-tap sums beyond 16 bits from large taps
+    s.load_wiener([(2047, -2048)] * wc.WIENER_WORDS)
+    s.slot(edge, 10, [(2, D), (6, D)])
+    high, low = clamped_tap_sums(s.model)
+    require(high and low, "singular: tap sums not clamped")
+    s.check_slots()
     s.end()
     return s
 
@@ -588,6 +657,8 @@ def case_trs_burst():
     dropped = Channel(809, [(-9.0, 6000), (17.0, 5000)])
     b_rule = Channel(810, [(26.0, 6000), (-4.0, 4500)])
     wrap = Channel(811, [(-21.0, 6000), (11.0, 5000)])
+    high_edge = Channel(812, [(31.0, 6000)])
+    low_edge = Channel(813, [(8.0, 6000), (-36.0, 6000)])
     pair = [(4, T), (8, T)]
     full = [(2, D), (4, T), (8, T), (11, D)]
 
@@ -628,6 +699,27 @@ def case_trs_burst():
     s.slot(wrap, 0, full)
     s.slot(wrap, 1, [(2, D), (11, D)])
     require(s.model.bursts_completed == 4, "trs_burst: wrap")
+    s.settle(DOPPLER_SETTLE)
+    s.check_doppler()
+    s.check_status()
+
+    # second peak at the low grid edge, after a search that peaked at the high edge.
+    # Point 0 must count as rising whatever the previous search left behind. Its
+    # score is kept below the prior point 63 and no other second peak is strong
+    # enough, so a wrong rising test clears two.
+    s.slot(high_edge, 2, full)
+    s.slot(high_edge, 3, full)
+    prior = wc.grid_scores(wc.normalise(s.model.last_burst)[1])
+    s.slot(low_edge, 4, full)
+    s.slot(low_edge, 5, full)
+    scores = wc.grid_scores(wc.normalise(s.model.last_burst)[1])
+    g1, g2, two = s.model.grid
+    others = [g for g in range(1, wc.GRID_POINTS - 1)
+              if scores[g - 1] < scores[g] >= scores[g + 1] and abs(g - g1) >= wc.DEFAULT_MIN_SPACING]
+    require(s.model.bursts_completed == 6 and g2 == 0 and two, "trs_burst: low edge peak")
+    require(scores[0] < prior[63], "trs_burst: low edge above the prior high edge")
+    require(all(8 * scores[g] < wc.DEFAULT_WEAK_RATIO * scores[g1] for g in others),
+            "trs_burst: another strong second peak")
     s.settle(DOPPLER_SETTLE)
     s.check_doppler()
     s.check_status()
@@ -775,6 +867,30 @@ def case_resets():
     s.slot(channel, 6, full)
     s.slot(channel, 7, full)
     s.check_slots()
+
+    # Wiener write held by an output phase, its response dropped by a lite reset.
+    # The ID read leaves a value that the CONFIG read after the reset cannot
+    # return, so an early answer from stale handover state shows as a mismatch.
+    s.slot(channel, 8, full)
+    s.wait_pilots()
+    s.wait_beats(s.model.slot_starts[-1] + 20)
+    s.ready(READY_HOLD, hold=3000)
+    s.read(wc.REG_ID)
+    s.unanswered(wc.REG_WIENER + 4 * 9, wc.wiener_word(TABLE_ALT[9]), wait=False)
+    s.idle_cycles(20)
+    s.lite_reset()
+    s.read(wc.REG_CONFIG)
+    s.wait_beats()
+    s.read(wc.REG_WIENER + 4 * 9)
+
+    # responses left pending at a lite reset
+    s.unanswered(wc.REG_THRESH0_LO, 0x01230456)
+    s.lite_reset()
+    s.write(wc.REG_THRESH0_LO, 0x00400020)
+    s.read(wc.REG_THRESH0_LO)
+    s.unanswered(wc.REG_ID, write=False)
+    s.lite_reset()
+    s.read(wc.REG_THRESH0_LO)
     s.end()
     return s
 

@@ -30,6 +30,27 @@ name = "shift"
 sdc  = ["flow/westerly_chest.sdc"]
 
 # ------------------------------------------------------------------------------
+# Ports the specification leaves to the implementation, functional mode
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name      = "scan_*"             # chain ends, idle in func
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "*_clk"              # clock pins
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "*_rst_n"            # asynchronous resets, bounded by set_max_delay
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_L"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]

@@ -1,0 +1,123 @@
+# ==============================================================================
+# Makefile : build targets of the westerly_chest block
+# ==============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+RUN          ?= main
+DESIGN_JSON  ?= design.json
+THREADS      ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+
+BUILD        := build/flow/$(RUN)
+ORFS_WORK    := $(CURDIR)/$(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/westerly_chest/base
+OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+RTL_FILES    = $(shell python3 -c "import json, glob; d = json.load(open('$(DESIGN_JSON)')); \
+                 print(' '.join(d['files'] + [f for i in d.get('inc') or [] for f in sorted(glob.glob(i + '/*.svh'))]))")
+FLOW_TCL     := flow/settings.tcl flow/common.tcl
+SDC          := flow/westerly_chest.sdc
+
+.PHONY: help synth floorplan place ci-place ci bench clean
+
+FORCE:
+
+help:
+	@echo "make synth | floorplan | place | ci-place | clean   [RUN=name] [DESIGN_JSON=file]"
+
+# ==============================================================================
+# Content stamps
+# ==============================================================================
+# A stage's .inputs file is rewritten only when the hash of an input changes,
+# and the stage depends on it, so a touched but unchanged file redoes nothing.
+
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+$(BUILD)/1_synth.inputs: $(DESIGN_JSON) $(RTL_FILES) flow/config.mk FORCE
+	$(hash_inputs)
+
+$(BUILD)/1_synth.odb: $(BUILD)/1_synth.inputs
+	rm -rf $(ORFS_WORK)
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+synth: $(BUILD)/1_synth.odb
+
+# ==============================================================================
+# Own stages
+# ==============================================================================
+# stage NAME, previous database, script, extra inputs
+
+define stage
+$(BUILD)/$(1).inputs: $(BUILD)/$(2).odb flow/$(3).tcl $(FLOW_TCL) $(4) FORCE
+	$$(hash_inputs)
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
+	INPUT_DB=$(BUILD)/$(2).odb OUTPUT_DB=$$@ RUN_DIR=$(BUILD) \
+	  $(OPENROAD) flow/$(3).tcl > $(BUILD)/$(1).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,2_1_floorplan,1_synth,floorplan,))
+$(eval $(call stage,2_2_macros,2_1_floorplan,macros,))
+$(eval $(call stage,2_3_pins,2_2_macros,pins,))
+$(eval $(call stage,2_4_power,2_3_pins,power,))
+$(eval $(call stage,2_5_scan_replace,2_4_power,scan_replace,))
+$(eval $(call stage,3_1_global_place,2_5_scan_replace,global_place,$(SDC)))
+$(eval $(call stage,3_2_scan_stitch,3_1_global_place,scan_stitch,))
+$(eval $(call stage,3_3_detail_place,3_2_scan_stitch,detail_place,$(SDC)))
+
+floorplan: $(BUILD)/2_5_scan_replace.odb
+
+place: $(BUILD)/3_3_detail_place.odb
+
+# ==============================================================================
+# CI
+# ==============================================================================
+
+CHECKED_DB := $(BUILD)/3_2_scan_stitch.odb
+
+$(BUILD)/ci_checks.done: $(CHECKED_DB) flow/ci_checks.tcl $(FLOW_TCL) $(SDC)
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode INPUT_DB=$(CHECKED_DB) RUN_DIR=$(BUILD) \
+	    $(OPENROAD) flow/ci_checks.tcl > $(BUILD)/ci_checks_$$mode.log 2>&1 \
+	    || { tail -30 $(BUILD)/ci_checks_$$mode.log; exit 1; }; \
+	done
+	touch $@
+
+ci-place: $(BUILD)/ci_checks.done $(BUILD)/3_3_detail_place.odb
+	signoff run signoff/westerly_chest.toml --early $(CHECKED_DB)
+	python3 scripts/check_floorplan.py $(BUILD)/3_3_detail_place.odb
+
+# Function checks on the sources: lock, design, bench, coverage and mutants
+bench:
+	signoff run signoff/westerly_chest.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/ci_function
+
+# The test command of the README
+ci: bench
+	$(MAKE) ci-place RUN=ci THREADS=$(THREADS)
+
+# ==============================================================================
+# Housekeeping
+# ==============================================================================
+
+clean:
+	rm -rf build/flow/$(RUN)
+
+include flow/backend.mk

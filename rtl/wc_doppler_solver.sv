@@ -90,7 +90,6 @@ module wc_doppler_solver
     D_W_IM
   } dest_t;
 
-  localparam logic [1:0] INIT_ZERO  = 2'd0;
   localparam logic [1:0] INIT_RND10 = 2'd1;
   localparam logic [1:0] INIT_RND34 = 2'd2;
 
@@ -109,6 +108,16 @@ module wc_doppler_solver
     logic [1:0] shift;
     dest_t      dest;
   } back_op_t;
+
+  // Accumulator side once the shift is applied
+  typedef struct packed {
+    logic       mac;
+    logic       square;
+    logic       first;
+    logic       last;
+    logic [1:0] init;
+    dest_t      dest;
+  } sum_op_t;
 
   // Operand side, carried through the phase and table stages
   typedef struct packed {
@@ -143,7 +152,11 @@ module wc_doppler_solver
   front_op_t          table_op;
   front_op_t          select_op;
   back_op_t           multiply_op;
-  back_op_t           accumulate_op;
+  sum_op_t            product_op;
+  sum_op_t            accumulate_op;
+  logic               upper_sum;
+  logic               upper_last;
+  dest_t              upper_dest;
   logic               sum_done;
   dest_t              sum_dest;
   logic               gain_done;
@@ -226,17 +239,22 @@ module wc_doppler_solver
       norm_shift <= shift_for(magnitude);
   end
 
-  // One extra low bit keeps the rounding bit after the shift
+  // The part is registered ahead of the shifter, so part k is shifted at
+  // step k + 1. One extra low bit keeps the rounding bit after the shift.
+  logic [43:0]        part_held;
   logic signed [44:0] extended;
 
-  assign extended = {part_value, 1'b0};
+  always_ff @(posedge clk)
+    part_held <= part_value;
+
+  assign extended = {part_held, 1'b0};
 
   always_ff @(posedge clk) begin
     shifted <= 17'(extended >>> norm_shift);
     if (rst)
       shifted_valid <= 1'b0;
     else
-      shifted_valid <= state == ST_SHIFT && step != 5'd8 && !burst_done;
+      shifted_valid <= state == ST_SHIFT && step != 5'd0 && !burst_done;
   end
 
   // Round half up, saturating only at the top
@@ -290,7 +308,7 @@ module wc_doppler_solver
   // ---------------------------------------------------------------------------
   // Issue
   // ---------------------------------------------------------------------------
-  // A sum can be used as an operand four issue slots after its last product,
+  // A sum can be used as an operand six issue slots after its last product,
   // so the sequences below keep dependent operations at least that far apart.
   front_op_t  issue;
   logic       set_cluster;
@@ -387,7 +405,7 @@ module wc_doppler_solver
             issue_theta     = loop_c ? theta1_neg : theta2_neg;
             issue_cos       = loop_part;
           end
-          5'd6: begin
+          5'd8: begin
             issue.back.mac   = 1'b1;
             issue.back.first = 1'b1;
             issue.back.init  = INIT_RND34;
@@ -396,21 +414,21 @@ module wc_doppler_solver
             issue.a_source   = A_N_HI;
             issue.b_source   = B_R_HI;
           end
-          5'd7: begin
+          5'd9: begin
             issue.back.mac   = 1'b1;
             issue.back.shift = SHIFT_12;
             issue.back.dest  = D_G;
             issue.a_source   = A_N_HI;
             issue.b_source   = B_R_LO;
           end
-          5'd8: begin
+          5'd10: begin
             issue.back.mac   = 1'b1;
             issue.back.shift = SHIFT_13;
             issue.back.dest  = D_G;
             issue.a_source   = A_N_LO;
             issue.b_source   = B_R_HI;
           end
-          5'd9: begin
+          5'd11: begin
             issue.back.mac  = 1'b1;
             issue.back.last = 1'b1;
             issue.back.dest = D_G;
@@ -601,7 +619,7 @@ module wc_doppler_solver
 
           ST_WEIGHT: begin
             step <= step + 5'd1;
-            if (step == 5'd9) begin
+            if (step == 5'd11) begin
               step <= 5'd0;
               {loop_i, loop_c, loop_part} <= {loop_i, loop_c, loop_part} + 4'd1;
               if ({loop_i, loop_c, loop_part} == 4'd15) begin
@@ -716,7 +734,11 @@ module wc_doppler_solver
       table_op      <= '0;
       select_op     <= '0;
       multiply_op   <= '0;
+      product_op    <= '0;
       accumulate_op <= '0;
+      upper_sum     <= 1'b0;
+      upper_last    <= 1'b0;
+      upper_dest    <= D_GRID;
       sum_done      <= 1'b0;
       sum_dest      <= D_GRID;
       gain_done     <= 1'b0;
@@ -726,9 +748,18 @@ module wc_doppler_solver
       table_op      <= phase_op;
       select_op     <= table_op;
       multiply_op   <= select_op.back;
-      accumulate_op <= multiply_op;
-      sum_done      <= accumulate_op.mac && !accumulate_op.square && accumulate_op.last;
-      sum_dest      <= accumulate_op.dest;
+      product_op    <= '{mac:    multiply_op.mac,
+                         square: multiply_op.square,
+                         first:  multiply_op.first,
+                         last:   multiply_op.last,
+                         init:   multiply_op.init,
+                         dest:   multiply_op.dest};
+      accumulate_op <= product_op;
+      upper_sum     <= accumulate_op.mac && !accumulate_op.square;
+      upper_last    <= accumulate_op.last;
+      upper_dest    <= accumulate_op.dest;
+      sum_done      <= upper_sum && upper_last;
+      sum_dest      <= upper_dest;
       gain_done     <= accumulate_op.mac && accumulate_op.square && accumulate_op.last;
     end
   end
@@ -736,7 +767,8 @@ module wc_doppler_solver
   assign pipe_busy = phase_op.back.mac | phase_op.phasor_re | phase_op.phasor_im
                    | table_op.back.mac | table_op.phasor_re | table_op.phasor_im
                    | select_op.back.mac | select_op.phasor_re | select_op.phasor_im
-                   | multiply_op.mac | accumulate_op.mac | sum_done | gain_done | (set_stage != 2'd0);
+                   | multiply_op.mac | product_op.mac | accumulate_op.mac | upper_sum
+                   | sum_done | gain_done | (set_stage != 2'd0);
 
   // ---------------------------------------------------------------------------
   // Select stage
@@ -803,53 +835,111 @@ module wc_doppler_solver
   // ---------------------------------------------------------------------------
   // Multiply stage
   // ---------------------------------------------------------------------------
-  logic signed [29:0] product;
-  logic               product_clk;
+  // Two 16x7 halves, the low one on the unsigned low bits of operand_b
+  logic signed [22:0] partial_high;
+  logic signed [23:0] partial_low;
+  logic [3:0]         shift_select;
+  logic               partial_clk;
 
-  wc_clock_gate product_gate (
+  wc_clock_gate partial_gate (
     .clk         (clk),
     .enable      (multiply_op.mac),
     .test_enable (scan_en),
-    .gated_clk   (product_clk)
+    .gated_clk   (partial_clk)
   );
 
-  always_ff @(posedge product_clk)
-    product <= operand_a * operand_b;
+  always_ff @(posedge partial_clk) begin
+    partial_high <= operand_a * $signed(operand_b[13:7]);
+    partial_low  <= operand_a * $signed({1'b0, operand_b[6:0]});
+    case (multiply_op.shift)
+      SHIFT_0:  shift_select <= 4'b0001;
+      SHIFT_12: shift_select <= 4'b0010;
+      SHIFT_13: shift_select <= 4'b0100;
+      default:  shift_select <= 4'b1000;
+    endcase
+  end
+
+  // Product, scaled for the accumulator
+  logic signed [29:0] product;
+  logic signed [47:0] addend;
+  logic               addend_clk;
+
+  assign product = (30'(partial_high) <<< 7) + 30'(partial_low);
+
+  wc_clock_gate addend_gate (
+    .clk         (clk),
+    .enable      (product_op.mac),
+    .test_enable (scan_en),
+    .gated_clk   (addend_clk)
+  );
+
+  always_ff @(posedge addend_clk) begin
+    addend <= ({48{shift_select[0]}} & 48'(product))
+            | ({48{shift_select[1]}} & (48'(product) <<< 12))
+            | ({48{shift_select[2]}} & (48'(product) <<< 13))
+            | ({48{shift_select[3]}} & (48'(product) <<< 25));
+  end
+
+  // Accumulator controls, decoded a stage ahead
+  logic low_first;
+  logic low_round10;
+  logic high_first;
+  logic high_round34;
+  logic gain_first;
+
+  always_ff @(posedge clk) begin
+    low_first    <= product_op.first;
+    low_round10  <= product_op.init == INIT_RND10;
+    gain_first   <= product_op.first;
+    high_first   <= accumulate_op.first;
+    high_round34 <= accumulate_op.init == INIT_RND34;
+  end
 
   // ---------------------------------------------------------------------------
   // Accumulate stage
   // ---------------------------------------------------------------------------
-  logic signed [47:0] acc_base;
-  logic signed [47:0] addend;
-  logic               acc_clk;
-  logic               gain_clk;
+  // The 48-bit sum is split into 24-bit halves, the upper half adding one
+  // cycle later with the carry of the lower. The lower half is delayed once
+  // more so that acc shows both halves of the same sum.
+  logic [23:0] acc_low;
+  logic [23:0] acc_low_delayed;
+  logic        acc_carry;
+  logic [23:0] acc_high;
+  logic [23:0] addend_high;
+  logic [23:0] low_base;
+  logic [23:0] high_base;
+  logic        low_clk;
+  logic        high_clk;
+  logic        gain_clk;
 
-  always_comb begin
-    case (accumulate_op.init)
-      INIT_ZERO:  acc_base = 48'sd0;
-      INIT_RND10: acc_base = 48'sd512;
-      default:    acc_base = 48'sd1 <<< 33;
-    endcase
-    if (!accumulate_op.first)
-      acc_base = acc;
+  assign low_base  = low_first ? {14'd0, low_round10, 9'd0} : acc_low;
+  assign high_base = high_first ? {14'd0, high_round34, 9'd0} : acc_high;
 
-    case (accumulate_op.shift)
-      SHIFT_0:  addend = 48'(product);
-      SHIFT_12: addend = 48'(product) <<< 12;
-      SHIFT_13: addend = 48'(product) <<< 13;
-      default:  addend = 48'(product) <<< 25;
-    endcase
-  end
-
-  wc_clock_gate acc_gate (
+  wc_clock_gate low_gate (
     .clk         (clk),
     .enable      (accumulate_op.mac & ~accumulate_op.square),
     .test_enable (scan_en),
-    .gated_clk   (acc_clk)
+    .gated_clk   (low_clk)
   );
 
-  always_ff @(posedge acc_clk)
-    acc <= acc_base + addend;
+  always_ff @(posedge low_clk) begin
+    {acc_carry, acc_low} <= {1'b0, low_base} + {1'b0, addend[23:0]};
+    addend_high          <= addend[47:24];
+  end
+
+  wc_clock_gate high_gate (
+    .clk         (clk),
+    .enable      (upper_sum),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    acc_high        <= high_base + addend_high + 24'(acc_carry);
+    acc_low_delayed <= acc_low;
+  end
+
+  assign acc = $signed({acc_high, acc_low_delayed});
 
   wc_clock_gate gain_gate (
     .clk         (clk),
@@ -859,10 +949,10 @@ module wc_doppler_solver
   );
 
   always_ff @(posedge gain_clk) begin
-    if (accumulate_op.first)
-      noise_gain <= 29'(product);
+    if (gain_first)
+      noise_gain <= addend[28:0];
     else
-      noise_gain <= noise_gain + 29'(product);
+      noise_gain <= noise_gain + addend[28:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -1073,6 +1163,17 @@ module wc_doppler_solver
   // ---------------------------------------------------------------------------
   // Peak search and grid result
   // ---------------------------------------------------------------------------
+  // Registered copy of the first ST_PEAK cycle, to keep the step decode out
+  // of the peak comparators
+  logic peak_finish;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      peak_finish <= 1'b0;
+    else
+      peak_finish <= state == ST_WAIT && !pipe_busy && after_wait == ST_PEAK;
+  end
+
   wc_solver_peak peak (
     .clk              (clk),
     .rst              (rst),
@@ -1084,7 +1185,7 @@ module wc_doppler_solver
     .second_pass      (second_pass),
     .score_valid      (sum_done && sum_dest == D_GRID),
     .score            (acc[31:0]),
-    .finish           (state == ST_PEAK && step == 5'd0),
+    .finish           (peak_finish),
     .grid_g1          (grid_g1),
     .grid_g2          (grid_g2),
     .grid_two         (grid_two),

@@ -16,7 +16,9 @@ module wc_lane
   input  logic                              strobe_fetch,
   input  logic                              strobe_taps,
   input  logic                              strobe_rotate,
+  input  logic                              strobe_phasor,
   input  logic                              strobe_output,
+  input  logic                              strobe_beat,
   input  logic                              strobe_write,
   input  logic [1:0]                        phase,
   input  logic [3:0]                        group_symbol,
@@ -38,7 +40,7 @@ module wc_lane
 );
 
   // Lane cycle r is group cycle LANE_INDEX + 1 + r. The strobes are high in
-  // the cycle before lane cycles 0, 3, 4, 7 and 11, and in lane cycle 13.
+  // the cycle before lane cycles 0, 3, 4, 7, 8, 11 and 15, and in lane cycle 15.
 
   // ---------------------------------------------------------------------------
   // Beat coordinates
@@ -54,7 +56,7 @@ module wc_lane
   logic                    output_last;
   logic [1:0]              antenna;
   logic [WINDOW-1:0][63:0] row;
-  logic [3:0][63:0]        pilot;
+  logic [1:0][3:0][63:0]   pilot;
   logic [3:0][3:0][23:0]   tone_taps;
 
   always_ff @(posedge clk) begin
@@ -73,6 +75,10 @@ module wc_lane
     if (strobe_output) begin
       output_symbol <= rotate_symbol;
       output_last   <= rotate_last;
+    end
+    if (strobe_beat) begin
+      beat_symbol <= output_symbol;
+      beat_last   <= output_last;
     end
   end
 
@@ -108,8 +114,11 @@ module wc_lane
       end
     end
 
-    always_ff @(posedge clk) begin
-      pilot <= fetch_offset ? row[4:1] : row[3:0];
+    for (genvar copy = 0; copy < 2; copy++) begin : g_pilot
+      (* keep *)
+      always_ff @(posedge clk) begin
+        pilot[copy] <= fetch_offset ? row[4:1] : row[3:0];
+      end
     end
 
     assign tone_taps = position_taps[fetch_next_tone];
@@ -120,8 +129,11 @@ module wc_lane
         issue_symbol <= group_symbol;
     end
 
-    always_ff @(posedge clk) begin
-      pilot <= row;
+    for (genvar copy = 0; copy < 2; copy++) begin : g_pilot
+      (* keep *)
+      always_ff @(posedge clk) begin
+        pilot[copy] <= row;
+      end
     end
 
     assign tone_taps = position_taps[0];
@@ -130,8 +142,11 @@ module wc_lane
   // ---------------------------------------------------------------------------
   // Wiener taps, held for lane cycles 4 to 7
   // ---------------------------------------------------------------------------
-  logic [1:0][3:0][23:0] taps;
-  logic                  taps_clk;
+  // Copy k of the taps feeds the products with pilot part k, and copy k of the
+  // pilots those with tap part k. Each copy carries keep so that synthesis
+  // does not merge it back into one register with twice the fan-out.
+  logic [1:0][1:0][3:0][23:0] taps;
+  logic                       taps_clk;
 
   wc_clock_gate u_taps_gate (
     .clk         (clk),
@@ -140,23 +155,73 @@ module wc_lane
     .gated_clk   (taps_clk)
   );
 
+  (* keep *)
   always_ff @(posedge taps_clk) begin
-    taps[0] <= tone_taps[fetch_set[0]];
-    taps[1] <= tone_taps[fetch_set[1]];
+    taps[0][0] <= tone_taps[fetch_set[0]];
+    taps[0][1] <= tone_taps[fetch_set[1]];
+  end
+
+  (* keep *)
+  always_ff @(posedge taps_clk) begin
+    taps[1][0] <= tone_taps[fetch_set[0]];
+    taps[1][1] <= tone_taps[fetch_set[1]];
   end
 
   // ---------------------------------------------------------------------------
-  // Tap products
+  // Split multiply
   // ---------------------------------------------------------------------------
-  logic signed [27:0] tap_product [2][4][4];
+  // A 12x16 product is taken as two 12x8 partial products, the upper one
+  // signed and the lower one unsigned in the sample, and added a stage later.
+  function automatic logic signed [19:0] product_high(input logic [11:0] weight, input logic [7:0] sample_byte);
+    return 20'(signed'(weight)) * 20'(signed'(sample_byte));
+  endfunction
+
+  function automatic logic signed [19:0] product_low(input logic [11:0] weight, input logic [7:0] sample_byte);
+    return 20'(signed'(weight)) * 20'(signed'({1'b0, sample_byte}));
+  endfunction
+
+  // (p - q) and (p + q) for two split products p and q
+  function automatic logic signed [28:0] split_difference(input logic signed [19:0] p_high, p_low, q_high, q_low);
+    return (29'(p_high) <<< 8) + 29'(p_low) - (29'(q_high) <<< 8) - 29'(q_low);
+  endfunction
+
+  function automatic logic signed [28:0] split_sum(input logic signed [19:0] p_high, p_low, q_high, q_low);
+    return (29'(p_high) <<< 8) + 29'(p_low) + (29'(q_high) <<< 8) + 29'(q_low);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Tap partial products
+  // ---------------------------------------------------------------------------
+  // Index order: cluster, tap, tap part, pilot part, half
+  logic signed [19:0] tap_partial [2][4][2][2][2];
 
   always_ff @(posedge clk) begin
     for (int cluster = 0; cluster < 2; cluster++) begin
       for (int tap = 0; tap < WIENER_TAPS; tap++) begin
-        tap_product[cluster][tap][0] <= 28'(signed'(taps[cluster][tap][11:0])) * 28'(signed'(pilot[tap][32*cluster +: 16]));
-        tap_product[cluster][tap][1] <= 28'(signed'(taps[cluster][tap][23:12])) * 28'(signed'(pilot[tap][32*cluster+16 +: 16]));
-        tap_product[cluster][tap][2] <= 28'(signed'(taps[cluster][tap][11:0])) * 28'(signed'(pilot[tap][32*cluster+16 +: 16]));
-        tap_product[cluster][tap][3] <= 28'(signed'(taps[cluster][tap][23:12])) * 28'(signed'(pilot[tap][32*cluster +: 16]));
+        for (int weight_part = 0; weight_part < 2; weight_part++) begin
+          for (int sample_part = 0; sample_part < 2; sample_part++) begin
+            tap_partial[cluster][tap][weight_part][sample_part][1] <= product_high(taps[sample_part][cluster][tap][12*weight_part +: 12],
+                                                                                  pilot[weight_part][tap][32*cluster+16*sample_part+8 +: 8]);
+            tap_partial[cluster][tap][weight_part][sample_part][0] <= product_low(taps[sample_part][cluster][tap][12*weight_part +: 12],
+                                                                                 pilot[weight_part][tap][32*cluster+16*sample_part +: 8]);
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tap terms
+  // ---------------------------------------------------------------------------
+  logic signed [28:0] tap_term [2][4][2];
+
+  always_ff @(posedge clk) begin
+    for (int cluster = 0; cluster < 2; cluster++) begin
+      for (int tap = 0; tap < WIENER_TAPS; tap++) begin
+        tap_term[cluster][tap][0] <= split_difference(tap_partial[cluster][tap][0][0][1], tap_partial[cluster][tap][0][0][0],
+                                                      tap_partial[cluster][tap][1][1][1], tap_partial[cluster][tap][1][1][0]);
+        tap_term[cluster][tap][1] <= split_sum(tap_partial[cluster][tap][0][1][1], tap_partial[cluster][tap][0][1][0],
+                                               tap_partial[cluster][tap][1][0][1], tap_partial[cluster][tap][1][0][0]);
       end
     end
   end
@@ -164,23 +229,16 @@ module wc_lane
   // ---------------------------------------------------------------------------
   // Tap sums
   // ---------------------------------------------------------------------------
-  // The rounding constant of rs16(x, 8) enters the sum as a ninth term.
-  logic signed [30:0] tap_sum_next [2][2];
-  logic signed [30:0] tap_sum      [2][2];
-
-  always_comb begin
-    for (int cluster = 0; cluster < 2; cluster++) begin
-      tap_sum_next[cluster][0] = 31'sd128;
-      tap_sum_next[cluster][1] = 31'sd128;
-      for (int tap = 0; tap < WIENER_TAPS; tap++) begin
-        tap_sum_next[cluster][0] = tap_sum_next[cluster][0] + 31'(tap_product[cluster][tap][0]) - 31'(tap_product[cluster][tap][1]);
-        tap_sum_next[cluster][1] = tap_sum_next[cluster][1] + 31'(tap_product[cluster][tap][2]) + 31'(tap_product[cluster][tap][3]);
-      end
-    end
-  end
+  // The rounding constant of rs16(x, 8) enters the sum as a fifth term.
+  logic signed [30:0] tap_sum [2][2];
 
   always_ff @(posedge clk) begin
-    tap_sum <= tap_sum_next;
+    for (int cluster = 0; cluster < 2; cluster++) begin
+      for (int part = 0; part < 2; part++) begin
+        tap_sum[cluster][part] <= 31'sd128 + 31'(tap_term[cluster][0][part]) + 31'(tap_term[cluster][1][part])
+                                           + 31'(tap_term[cluster][2][part]) + 31'(tap_term[cluster][3][part]);
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -193,43 +251,74 @@ module wc_lane
       return value[22] ? 16'h8000 : 16'h7fff;
   endfunction
 
-  logic [1:0][31:0] tap_estimate;
+  // Copy k feeds the rotation products with phasor part k.
+  logic [1:0][1:0][31:0] tap_estimate;
 
-  always_ff @(posedge clk) begin
-    for (int cluster = 0; cluster < 2; cluster++) begin
-      tap_estimate[cluster] <= {narrow(tap_sum[cluster][1][30:8]), narrow(tap_sum[cluster][0][30:8])};
+  for (genvar copy = 0; copy < 2; copy++) begin : g_estimate
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int cluster = 0; cluster < 2; cluster++) begin
+        tap_estimate[copy][cluster] <= {narrow(tap_sum[cluster][1][30:8]), narrow(tap_sum[cluster][0][30:8])};
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Phasors, held for lane cycles 7 to 10
+  // Phasors, held for lane cycles 8 to 11
   // ---------------------------------------------------------------------------
-  logic [1:0][23:0] rotation;
-  logic             rotation_clk;
+  // Copy k feeds the rotation products with estimate part k.
+  logic [1:0][1:0][23:0] rotation;
+  logic                  rotation_clk;
 
   wc_clock_gate u_rotation_gate (
     .clk         (clk),
-    .enable      (strobe_rotate),
+    .enable      (strobe_phasor),
     .test_enable (scan_en),
     .gated_clk   (rotation_clk)
   );
 
+  (* keep *)
   always_ff @(posedge rotation_clk) begin
-    rotation[0] <= phasors[0][fetch_symbol];
-    rotation[1] <= phasors[1][fetch_symbol];
+    rotation[0][0] <= phasors[0][rotate_symbol];
+    rotation[0][1] <= phasors[1][rotate_symbol];
+  end
+
+  (* keep *)
+  always_ff @(posedge rotation_clk) begin
+    rotation[1][0] <= phasors[0][rotate_symbol];
+    rotation[1][1] <= phasors[1][rotate_symbol];
   end
 
   // ---------------------------------------------------------------------------
-  // Rotation products
+  // Rotation partial products
   // ---------------------------------------------------------------------------
-  logic signed [27:0] rotation_product [2][4];
+  // Index order: cluster, phasor part, estimate part, half
+  logic signed [19:0] rotation_partial [2][2][2][2];
 
   always_ff @(posedge clk) begin
     for (int cluster = 0; cluster < 2; cluster++) begin
-      rotation_product[cluster][0] <= 28'(signed'(rotation[cluster][11:0])) * 28'(signed'(tap_estimate[cluster][15:0]));
-      rotation_product[cluster][1] <= 28'(signed'(rotation[cluster][23:12])) * 28'(signed'(tap_estimate[cluster][31:16]));
-      rotation_product[cluster][2] <= 28'(signed'(rotation[cluster][11:0])) * 28'(signed'(tap_estimate[cluster][31:16]));
-      rotation_product[cluster][3] <= 28'(signed'(rotation[cluster][23:12])) * 28'(signed'(tap_estimate[cluster][15:0]));
+      for (int phasor_part = 0; phasor_part < 2; phasor_part++) begin
+        for (int estimate_part = 0; estimate_part < 2; estimate_part++) begin
+          rotation_partial[cluster][phasor_part][estimate_part][1] <= product_high(rotation[estimate_part][cluster][12*phasor_part +: 12],
+                                                                                  tap_estimate[phasor_part][cluster][16*estimate_part+8 +: 8]);
+          rotation_partial[cluster][phasor_part][estimate_part][0] <= product_low(rotation[estimate_part][cluster][12*phasor_part +: 12],
+                                                                                 tap_estimate[phasor_part][cluster][16*estimate_part +: 8]);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rotated clusters
+  // ---------------------------------------------------------------------------
+  logic signed [28:0] rotation_term [2][2];
+
+  always_ff @(posedge clk) begin
+    for (int cluster = 0; cluster < 2; cluster++) begin
+      rotation_term[cluster][0] <= split_difference(rotation_partial[cluster][0][0][1], rotation_partial[cluster][0][0][0],
+                                                    rotation_partial[cluster][1][1][1], rotation_partial[cluster][1][1][0]);
+      rotation_term[cluster][1] <= split_sum(rotation_partial[cluster][0][1][1], rotation_partial[cluster][0][1][0],
+                                             rotation_partial[cluster][1][0][1], rotation_partial[cluster][1][0][0]);
     end
   end
 
@@ -239,20 +328,19 @@ module wc_lane
   logic signed [29:0] output_sum [2];
 
   always_ff @(posedge clk) begin
-    output_sum[0] <= 30'sd128 + 30'(rotation_product[0][0]) - 30'(rotation_product[0][1]) + 30'(rotation_product[1][0]) - 30'(rotation_product[1][1]);
-    output_sum[1] <= 30'sd128 + 30'(rotation_product[0][2]) + 30'(rotation_product[0][3]) + 30'(rotation_product[1][2]) + 30'(rotation_product[1][3]);
+    for (int part = 0; part < 2; part++) begin
+      output_sum[part] <= 30'sd128 + 30'(rotation_term[0][part]) + 30'(rotation_term[1][part]);
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Beat assembly
   // ---------------------------------------------------------------------------
-  // Antenna 0 enters first and is shifted down to bits 31:0 by lane cycle 13.
+  // Antenna 0 enters first and is shifted down to bits 31:0 by lane cycle 15.
   always_ff @(posedge clk) begin
     beat_data <= {narrow({output_sum[1][29], output_sum[1][29:8]}), narrow({output_sum[0][29], output_sum[0][29:8]}), beat_data[127:32]};
   end
 
-  assign beat_valid  = strobe_write;
-  assign beat_symbol = output_symbol;
-  assign beat_last   = output_last;
+  assign beat_valid = strobe_write;
 
 endmodule

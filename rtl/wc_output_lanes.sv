@@ -37,7 +37,7 @@ module wc_output_lanes
   // group for every lane in flight. With one lane, four pilots suffice.
   localparam int WINDOW = (LANES > 1) ? 5 : 4;
   localparam int TONES  = (LANES > 1) ? 2 : 1;
-  localparam int STAGES = 13 + LANES;
+  localparam int STAGES = 15 + LANES;
 
   // ---------------------------------------------------------------------------
   // Slot tracking
@@ -181,8 +181,10 @@ module wc_output_lanes
       .strobe_fetch  (stage[lane + 2]),
       .strobe_taps   (stage[lane + 3]),
       .strobe_rotate (stage[lane + 6]),
+      .strobe_phasor (stage[lane + 7]),
       .strobe_output (stage[lane + 10]),
-      .strobe_write  (stage[lane + 13]),
+      .strobe_beat   (stage[lane + 14]),
+      .strobe_write  (stage[lane + 15]),
       .phase         (phase),
       .group_symbol  (group_symbol),
       .group_step    (group_step),

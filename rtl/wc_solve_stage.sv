@@ -38,22 +38,22 @@ module wc_solve_stage
   // Beat schedule
   // ---------------------------------------------------------------------------
   // step[k] marks a beat k cycles after its input register was loaded. Antenna
-  // a is read at step 2a+1 and written back at step 2a+6, so reads fall on odd
-  // and writes on even steps. A second beat may start 8 or 10 cycles after
-  // the first, or 12 or more; a start 9 or 11 cycles later would put its reads
-  // on the write cycles of the first, so ready is held low then.
-  logic [12:0] step;
+  // a is read at step 2a+1 and written back at step 2a+8, so reads fall on odd
+  // and writes on even steps. A second beat may start 8, 10, 12 or 14 or more
+  // cycles after the first; a start 9, 11 or 13 cycles later would put its
+  // reads on the write cycles of the first, so ready is held low then.
+  logic [14:0] step;
   logic        accept;
 
-  assign dmrs_ready = (step[6:0] == 7'd0) & ~step[8] & ~step[10];
+  assign dmrs_ready = (step[6:0] == 7'd0) & ~step[8] & ~step[10] & ~step[12];
   assign accept     = dmrs_valid & dmrs_ready;
-  assign busy       = step != 13'd0;
+  assign busy       = step != 15'd0;
 
   always_ff @(posedge clk) begin
     if (rst)
-      step <= 13'd0;
+      step <= 15'd0;
     else
-      step <= {step[11:0], accept};
+      step <= {step[13:0], accept};
   end
 
   // Input register
@@ -132,7 +132,7 @@ module wc_solve_stage
   assign head_matched = in_first ? found : symbol_matched;
   assign head_clear   = in_first ? slot_fresh : symbol_clear;
 
-  // Beat flags for steps 8 and later, when the next beat may own the head
+  // Beat flags for steps 7 and later, when the next beat may own the head
   logic       tail_matched;
   logic       tail_clear;
   logic       tail_last;
@@ -140,7 +140,7 @@ module wc_solve_stage
   logic [8:0] tail_pilot;
 
   always_ff @(posedge clk) begin
-    if (step[7]) begin
+    if (step[6]) begin
       tail_matched <= symbol_matched;
       tail_clear   <= symbol_clear;
       tail_last    <= in_last;
@@ -157,22 +157,16 @@ module wc_solve_stage
   logic       read_issue;
   logic [1:0] read_antenna;
   logic       write_slot;
-  logic       write_early;
   logic       write_issue;
-  logic       write_clear;
   logic [1:0] write_antenna;
-  logic [8:0] write_pilot;
 
   assign read_issue   = step[0] ? (head_matched & ~head_clear)
                                 : ((step[2] | step[4] | step[6]) & symbol_matched & ~symbol_clear);
   assign read_antenna = {step[4] | step[6], step[2] | step[6]};
 
-  assign write_early   = step[5] | step[7];
-  assign write_slot    = write_early | step[9] | step[11];
-  assign write_issue   = write_early ? symbol_matched : ((step[9] | step[11]) & tail_matched);
-  assign write_clear   = write_early ? symbol_clear : tail_clear;
-  assign write_antenna = {step[9] | step[11], step[7] | step[11]};
-  assign write_pilot   = write_early ? in_pilot : tail_pilot;
+  assign write_slot    = step[7] | step[9] | step[11] | step[13];
+  assign write_issue   = write_slot & tail_matched;
+  assign write_antenna = {step[11] | step[13], step[9] | step[13]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -187,7 +181,7 @@ module wc_solve_stage
 
   always_ff @(posedge clk) begin
     if (write_slot)
-      solve_word <= {write_pilot, write_antenna};
+      solve_word <= {tail_pilot, write_antenna};
     else
       solve_word <= {in_pilot, read_antenna};
   end
@@ -247,72 +241,107 @@ module wc_solve_stage
     weight_im <= weights[cluster][matched_index][23:12];
   end
 
-  // Terms Gre*yre, Gim*yim, Gre*yim, Gim*yre
-  logic               product_clk;
-  logic signed [27:0] product [4];
+  // Partial products on the low and high sample bytes, terms Gre*yre,
+  // Gim*yim, Gre*yim, Gim*yre
+  logic               partial_clk;
+  logic signed [19:0] partial_low [4];
+  logic signed [19:0] partial_high [4];
 
-  wc_clock_gate product_gate (
+  wc_clock_gate partial_gate (
     .clk         (clk),
     .enable      (step[9:2] != 8'd0),
     .test_enable (scan_en),
-    .gated_clk   (product_clk)
+    .gated_clk   (partial_clk)
   );
 
-  always_ff @(posedge product_clk) begin
-    product[0] <= 28'(weight_re) * 28'(sample_re);
-    product[1] <= 28'(weight_im) * 28'(sample_im);
-    product[2] <= 28'(weight_re) * 28'(sample_im);
-    product[3] <= 28'(weight_im) * 28'(sample_re);
+  always_ff @(posedge partial_clk) begin
+    partial_low[0]  <= weight_re * $signed({1'b0, sample_re[7:0]});
+    partial_low[1]  <= weight_im * $signed({1'b0, sample_im[7:0]});
+    partial_low[2]  <= weight_re * $signed({1'b0, sample_im[7:0]});
+    partial_low[3]  <= weight_im * $signed({1'b0, sample_re[7:0]});
+    partial_high[0] <= weight_re * $signed(sample_re[15:8]);
+    partial_high[1] <= weight_im * $signed(sample_im[15:8]);
+    partial_high[2] <= weight_re * $signed(sample_im[15:8]);
+    partial_high[3] <= weight_im * $signed(sample_re[15:8]);
   end
 
-  // Rounded contribution rnd(G*y, 14), cluster 0 at steps 3, 5, 7, 9 and
+  // Real and imaginary sums by byte, with the rounding constant of rnd(., 14)
+  logic               byte_clk;
+  logic signed [20:0] high_sum_re;
+  logic signed [20:0] high_sum_im;
+  logic signed [21:0] low_sum_re;
+  logic signed [21:0] low_sum_im;
+
+  wc_clock_gate byte_gate (
+    .clk         (clk),
+    .enable      (step[10:3] != 8'd0),
+    .test_enable (scan_en),
+    .gated_clk   (byte_clk)
+  );
+
+  always_ff @(posedge byte_clk) begin
+    high_sum_re <= 21'(partial_high[0]) - 21'(partial_high[1]);
+    high_sum_im <= 21'(partial_high[2]) + 21'(partial_high[3]);
+    low_sum_re  <= 22'(partial_low[0]) - 22'(partial_low[1]) + 22'sd8192;
+    low_sum_im  <= 22'(partial_low[2]) + 22'(partial_low[3]) + 22'sd8192;
+  end
+
+  // Rounded contribution rnd(G*y, 14), cluster 0 at steps 4, 6, 8, 10 and
   // cluster 1 one cycle later
-  logic signed [28:0] term_sum_re;
-  logic signed [28:0] term_sum_im;
+  logic signed [15:0] term_re;
+  logic signed [15:0] term_im;
   logic               term_clk [2];
   logic signed [15:0] cluster0_re;
   logic signed [15:0] cluster0_im;
   logic signed [15:0] cluster1_re;
   logic signed [15:0] cluster1_im;
 
-  assign term_sum_re = 29'(product[0]) - 29'(product[1]) + 29'sd8192;
-  assign term_sum_im = 29'(product[2]) + 29'(product[3]) + 29'sd8192;
+  assign term_re = 16'(((30'(high_sum_re) <<< 8) + 30'(low_sum_re)) >>> 14);
+  assign term_im = 16'(((30'(high_sum_im) <<< 8) + 30'(low_sum_im)) >>> 14);
 
   wc_clock_gate term_0_gate (
     .clk         (clk),
-    .enable      (step[3] | step[5] | step[7] | step[9]),
+    .enable      (step[4] | step[6] | step[8] | step[10]),
     .test_enable (scan_en),
     .gated_clk   (term_clk[0])
   );
 
   wc_clock_gate term_1_gate (
     .clk         (clk),
-    .enable      (step[4] | step[6] | step[8] | step[10]),
+    .enable      (step[5] | step[7] | step[9] | step[11]),
     .test_enable (scan_en),
     .gated_clk   (term_clk[1])
   );
 
   always_ff @(posedge term_clk[0]) begin
-    cluster0_re <= 16'(term_sum_re >>> 14);
-    cluster0_im <= 16'(term_sum_im >>> 14);
+    cluster0_re <= term_re;
+    cluster0_im <= term_im;
   end
 
   always_ff @(posedge term_clk[1]) begin
-    cluster1_re <= 16'(term_sum_re >>> 14);
-    cluster1_im <= 16'(term_sum_im >>> 14);
+    cluster1_re <= term_re;
+    cluster1_im <= term_im;
   end
 
   // ---------------------------------------------------------------------------
   // Accumulate with saturation
   // ---------------------------------------------------------------------------
-  // Read data is registered here once more, which also puts every write back
-  // on an even step.
+  // The old word is forced to zero on capture for the first matched symbol of
+  // a slot, because no read was issued and the bank output is stale.
+  logic               old_clear;
   logic               old_clk;
   logic [63:0]        old_word;
-  logic signed [15:0] old_part [4];
   logic signed [15:0] term_part [4];
+  logic               sum_clk;
   logic signed [16:0] new_sum [4];
   logic [15:0]        new_part [4];
+
+  always_ff @(posedge clk) begin
+    if (step[3] | step[5] | step[7])
+      old_clear <= symbol_clear;
+    else
+      old_clear <= tail_clear;
+  end
 
   wc_clock_gate old_gate (
     .clk         (clk),
@@ -322,7 +351,7 @@ module wc_solve_stage
   );
 
   always_ff @(posedge old_clk) begin
-    old_word <= bank_rd_data;
+    old_word <= old_clear ? 64'd0 : bank_rd_data;
   end
 
   assign term_part[0] = cluster0_re;
@@ -330,15 +359,20 @@ module wc_solve_stage
   assign term_part[2] = cluster1_re;
   assign term_part[3] = cluster1_im;
 
+  wc_clock_gate sum_gate (
+    .clk         (clk),
+    .enable      (step[6] | step[8] | step[10] | step[12]),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
   for (genvar part = 0; part < 4; part++) begin : g_part
-    assign old_part[part] = write_clear ? 16'sd0 : old_word[16*part+15:16*part];
-    assign new_sum[part]  = 17'(old_part[part]) + 17'(term_part[part]);
+    always_ff @(posedge sum_clk)
+      new_sum[part] <= 17'($signed(old_word[16*part+15:16*part])) + 17'(term_part[part]);
 
     always_comb begin
-      if (new_sum[part] > 17'sd32767)
-        new_part[part] = 16'h7fff;
-      else if (new_sum[part] < -17'sd32768)
-        new_part[part] = 16'h8000;
+      if (new_sum[part][16] != new_sum[part][15])
+        new_part[part] = {new_sum[part][16], {15{~new_sum[part][16]}}};
       else
         new_part[part] = new_sum[part][15:0];
     end
@@ -364,11 +398,11 @@ module wc_solve_stage
     if (rst)
       symbol_done <= 1'b0;
     else
-      symbol_done <= step[12] & tail_last & tail_matched;
+      symbol_done <= step[14] & tail_last & tail_matched;
   end
 
   always_ff @(posedge clk) begin
-    if (step[12])
+    if (step[14])
       symbol_index <= tail_index;
   end
 

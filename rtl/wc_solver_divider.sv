@@ -16,12 +16,11 @@ module wc_solver_divider (
   // bit 24 and the first 20 dividend bits enter as a remainder of 2^19.
   localparam logic [23:0] FIRST_REMAINDER = 24'h08_0000;
 
-  logic        busy;
-  logic [4:0]  count;
-  logic [24:0] divisor_q;
-  logic [23:0] remainder;
-  logic [24:0] doubled;
-  logic        fits;
+  logic               busy;
+  logic [4:0]         count;
+  logic [25:0]        divisor_q;
+  logic signed [25:0] remainder;
+  logic signed [25:0] next_remainder;
 
   // ---------------------------------------------------------------------------
   // Control
@@ -66,18 +65,21 @@ module wc_solver_divider (
   );
 
   always_ff @(posedge divisor_clk)
-    divisor_q <= divisor;
+    divisor_q <= {1'b0, divisor};
 
-  assign doubled = {remainder, 1'b0};
-  assign fits    = doubled >= divisor_q;
+  // Non-restoring steps keep a single adder between the remainder flops. A
+  // negative remainder stands for itself plus the divisor, and the sign of
+  // each new remainder gives the same quotient bit as a restoring step.
+  assign next_remainder = remainder[25] ? {remainder[24:0], 1'b0} + divisor_q
+                                        : {remainder[24:0], 1'b0} - divisor_q;
 
   always_ff @(posedge step_clk) begin
     if (start) begin
-      remainder <= FIRST_REMAINDER;
+      remainder <= 26'(FIRST_REMAINDER);
     end
     else begin
-      remainder <= fits ? 24'(doubled - divisor_q) : doubled[23:0];
-      quotient  <= {quotient[23:0], fits};
+      remainder <= next_remainder;
+      quotient  <= {quotient[23:0], ~next_remainder[25]};
     end
   end
 

@@ -308,34 +308,65 @@ module wc_trs_correlator
   end
 
   // ---------------------------------------------------------------------------
-  // Partial products
+  // Multiplier operands
   // ---------------------------------------------------------------------------
-  // A 16x16 product does not fit one cycle next to its operand fanout, so the
-  // new sample is split into a signed high byte and an unsigned low byte and
-  // each product is formed as two 16x8 products here and one add in the next
-  // stage. Index [s][term][half]: s = 0 for A, 1 for B; terms re*x_re,
-  // im*x_im, re*x_im, im*x_re; half 0 low byte, 1 high byte.
-  logic               product_clk;
+  // The current antenna is copied out of the word registers so that the
+  // multipliers start from flops of their own
+  logic               operand_clk;
   logic signed [15:0] stored_re [2];
   logic signed [15:0] stored_im [2];
+  logic [31:0]        sample;
+  logic [3:0]         pick_role;
+  logic               pick_done;
+
+  wc_clock_gate operand_gate (
+    .clk         (clk),
+    .enable      (operand_active),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    stored_re[0] <= word_a[15:0];
+    stored_im[0] <= word_a[31:16];
+    stored_re[1] <= word_b[15:0];
+    stored_im[1] <= word_b[31:16];
+    sample       <= word_x[31:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_role <= 4'd0;
+      pick_done <= 1'b0;
+    end
+    else begin
+      pick_role <= {operand_role[3:1], operand_role[0] & (antenna == 2'd0)};
+      pick_done <= operand_role[3] & operand_last & (antenna == 2'd3);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Partial products
+  // ---------------------------------------------------------------------------
+  // Each 16x16 product is formed as two 16x8 products on the unsigned low
+  // byte and the signed high byte of the new sample. Index [s][term][half]:
+  // s = 0 for A, 1 for B; terms re*x_re, im*x_im, re*x_im, im*x_re; half 0
+  // low byte, 1 high byte.
+  logic               product_clk;
   logic signed [23:0] sample_re [2];
   logic signed [23:0] sample_im [2];
   logic signed [23:0] partial [2][4][2];
   logic [3:0]         product_role;
   logic               product_done;
 
-  assign stored_re[0] = word_a[15:0];
-  assign stored_im[0] = word_a[31:16];
-  assign stored_re[1] = word_b[15:0];
-  assign stored_im[1] = word_b[31:16];
-  assign sample_re[0] = {16'd0, word_x[7:0]};
-  assign sample_re[1] = 24'(signed'(word_x[15:8]));
-  assign sample_im[0] = {16'd0, word_x[23:16]};
-  assign sample_im[1] = 24'(signed'(word_x[31:24]));
+  assign sample_re[0] = {16'd0, sample[7:0]};
+  assign sample_re[1] = 24'(signed'(sample[15:8]));
+  assign sample_im[0] = {16'd0, sample[23:16]};
+  assign sample_im[1] = 24'(signed'(sample[31:24]));
 
   wc_clock_gate product_gate (
     .clk         (clk),
-    .enable      (operand_active),
+    .enable      (pick_role != 4'd0),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
@@ -357,14 +388,50 @@ module wc_trs_correlator
       product_done <= 1'b0;
     end
     else begin
-      product_role <= {operand_role[3:1], operand_role[0] & (antenna == 2'd0)};
-      product_done <= operand_role[3] & operand_last & (antenna == 2'd3);
+      product_role <= pick_role;
+      product_done <= pick_done;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Complex products conj(A)*x and conj(B)*x
   // ---------------------------------------------------------------------------
+  // Terms are first combined per byte, then the byte sums are merged.
+  logic               pair_clk;
+  logic signed [24:0] pair_high_re [2];
+  logic signed [24:0] pair_high_im [2];
+  logic signed [24:0] pair_low_re [2];
+  logic signed [24:0] pair_low_im [2];
+  logic [3:0]         pair_role;
+  logic               pair_done;
+
+  wc_clock_gate pair_gate (
+    .clk         (clk),
+    .enable      (product_role != 4'd0),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      pair_high_re[s] <= 25'(partial[s][0][1]) + 25'(partial[s][1][1]);
+      pair_low_re[s]  <= 25'(partial[s][0][0]) + 25'(partial[s][1][0]);
+      pair_high_im[s] <= 25'(partial[s][2][1]) - 25'(partial[s][3][1]);
+      pair_low_im[s]  <= 25'(partial[s][2][0]) - 25'(partial[s][3][0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_role <= 4'd0;
+      pair_done <= 1'b0;
+    end
+    else begin
+      pair_role <= product_role;
+      pair_done <= product_done;
+    end
+  end
+
   logic               sum_clk;
   logic signed [32:0] sum_re [2];
   logic signed [32:0] sum_im [2];
@@ -373,17 +440,15 @@ module wc_trs_correlator
 
   wc_clock_gate sum_gate (
     .clk         (clk),
-    .enable      (product_role != 4'd0),
+    .enable      (pair_role != 4'd0),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
     for (int s = 0; s < 2; s++) begin
-      sum_re[s] <= (33'(partial[s][0][1]) <<< 8) + (33'(partial[s][1][1]) <<< 8)
-                 + 33'(partial[s][0][0]) + 33'(partial[s][1][0]);
-      sum_im[s] <= (33'(partial[s][2][1]) <<< 8) - (33'(partial[s][3][1]) <<< 8)
-                 + 33'(partial[s][2][0]) - 33'(partial[s][3][0]);
+      sum_re[s] <= (33'(pair_high_re[s]) <<< 8) + 33'(pair_low_re[s]);
+      sum_im[s] <= (33'(pair_high_im[s]) <<< 8) + 33'(pair_low_im[s]);
     end
   end
 
@@ -393,8 +458,8 @@ module wc_trs_correlator
       sum_done <= 1'b0;
     end
     else begin
-      sum_role <= product_role;
-      sum_done <= product_done;
+      sum_role <= pair_role;
+      sum_done <= pair_done;
     end
   end
 
@@ -418,9 +483,9 @@ module wc_trs_correlator
   logic               upper_done;
   logic [3:0]         lower_add;
   logic [3:0]         upper_add;
-  logic [3:0]         lower_from_b;
-  logic [3:0]         upper_from_b;
-  logic               lag_clear;
+  logic               lower_from_b;
+  logic               upper_from_b;
+  logic [3:0]         lag_clear;
 
   wc_clock_gate upper_gate (
     .clk         (clk),
@@ -449,11 +514,25 @@ module wc_trs_correlator
     end
   end
 
-  assign lower_add    = {sum_role[3], sum_role[2] | sum_role[3], sum_role[2], sum_role[1]};
-  assign upper_add    = {upper_role[3], upper_role[2] | upper_role[3], upper_role[2], upper_role[1]};
-  assign lower_from_b = {1'b0, sum_role[3], 1'b1, 1'b0};
-  assign upper_from_b = {1'b0, upper_role[3], 1'b1, 1'b0};
-  assign lag_clear    = upper_role[0];
+  // Lag enables and the lag 14 source, registered one stage early. Lag 14
+  // takes B*x on D beats and A*x on C beats, every other lag has one source.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lower_add <= 4'd0;
+      upper_add <= 4'd0;
+      lag_clear <= 4'd0;
+    end
+    else begin
+      lower_add <= {pair_role[3], pair_role[2] | pair_role[3], pair_role[2], pair_role[1]};
+      upper_add <= {sum_role[3], sum_role[2] | sum_role[3], sum_role[2], sum_role[1]};
+      lag_clear <= {4{sum_role[0]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lower_from_b <= pair_role[3];
+    upper_from_b <= sum_role[3];
+  end
 
   for (genvar lag = 0; lag < 4; lag++) begin : g_lag
     logic               low_clk;
@@ -469,27 +548,37 @@ module wc_trs_correlator
     logic signed [21:0] add_upper_re;
     logic signed [21:0] add_upper_im;
 
-    assign add_re       = lower_from_b[lag] ? sum_re[1][21:0] : sum_re[0][21:0];
-    assign add_im       = lower_from_b[lag] ? sum_im[1][21:0] : sum_im[0][21:0];
-    assign add_upper_re = 22'(upper_from_b[lag] ? upper_re[1] : upper_re[0]);
-    assign add_upper_im = 22'(upper_from_b[lag] ? upper_im[1] : upper_im[0]);
+    localparam int SIDE = (lag == 1) ? 1 : 0;
+
+    if (lag == 2) begin : g_switch
+      assign add_re       = lower_from_b ? sum_re[1][21:0] : sum_re[0][21:0];
+      assign add_im       = lower_from_b ? sum_im[1][21:0] : sum_im[0][21:0];
+      assign add_upper_re = 22'(upper_from_b ? upper_re[1] : upper_re[0]);
+      assign add_upper_im = 22'(upper_from_b ? upper_im[1] : upper_im[0]);
+    end
+    else begin : g_fixed
+      assign add_re       = sum_re[SIDE][21:0];
+      assign add_im       = sum_im[SIDE][21:0];
+      assign add_upper_re = 22'(upper_re[SIDE]);
+      assign add_upper_im = 22'(upper_im[SIDE]);
+    end
 
     wc_clock_gate low_gate (
       .clk         (clk),
-      .enable      (lower_add[lag] | lag_clear),
+      .enable      (lower_add[lag] | lag_clear[lag]),
       .test_enable (scan_en),
       .gated_clk   (low_clk)
     );
 
     wc_clock_gate high_gate (
       .clk         (clk),
-      .enable      (upper_add[lag] | lag_clear),
+      .enable      (upper_add[lag] | lag_clear[lag]),
       .test_enable (scan_en),
       .gated_clk   (high_clk)
     );
 
     always_ff @(posedge low_clk) begin
-      if (lag_clear) begin
+      if (lag_clear[lag]) begin
         {carry_re, low_re} <= 23'd0;
         {carry_im, low_im} <= 23'd0;
       end
@@ -500,7 +589,7 @@ module wc_trs_correlator
     end
 
     always_ff @(posedge high_clk) begin
-      if (lag_clear) begin
+      if (lag_clear[lag]) begin
         high_re <= 22'd0;
         high_im <= 22'd0;
       end
@@ -514,6 +603,7 @@ module wc_trs_correlator
   end
 
   assign busy = in_valid | (access_role != 4'd0) | (fetch_role != 4'd0) | operand_active
-              | (product_role != 4'd0) | (sum_role != 4'd0) | (upper_role != 4'd0) | burst_done;
+              | (pick_role != 4'd0) | (product_role != 4'd0) | (pair_role != 4'd0)
+              | (sum_role != 4'd0) | (upper_role != 4'd0) | burst_done;
 
 endmodule

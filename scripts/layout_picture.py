@@ -1,7 +1,7 @@
 # =============================================================================
 # layout_picture.py : render a placed or routed DEF to PNG
 # =============================================================================
-# Run as: klayout -zz -r scripts/layout_picture.py -rd def=X.def -rd png=X.png [-rd width=1200]
+# Run as: klayout -zz -r scripts/layout_picture.py -rd def_file=X.def -rd png=X.png
 
 import glob
 import os
@@ -18,37 +18,47 @@ options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lefs
 config.read_lef_with_def = False
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
+layout = pya.Layout()
+layout.read(def_file, options)  # noqa: F821
+top = layout.top_cell()
 
-# Layout and view
+# Instance boxes by kind
+cell_layer = layout.layer(100, 0, "cells")
+macro_layer = layout.layer(101, 0, "macros")
+for inst in top.each_inst():
+    name = inst.cell.name
+    if name.startswith("fakeram"):
+        top.shapes(macro_layer).insert(inst.bbox())
+    elif not name.startswith("TAPCELL") and not name.startswith("FILLER"):
+        top.shapes(cell_layer).insert(inst.bbox())
+die_layer = layout.layer(102, 0, "die")
+top.shapes(die_layer).insert(top.bbox())
+
+# Colours
+colours = {
+    "cells": (0xb8c7d9, 0xb8c7d9),
+    "macros": (0x5a6b7d, 0x2b3440),
+    "die": (0xffffff, 0x202020),
+    "M4.PIN": (0xd9534f, 0xd9534f),
+    "M5.PIN": (0xd9534f, 0xd9534f),
+    "M9": (0xf0ad4e, 0xf0ad4e),
+}
 view = pya.LayoutView()
-view.load_layout(def_file, options, True)  # noqa: F821
-view.max_hier()
+view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.clear_layers()
+for name in ("M4.PIN", "M5.PIN", "macros", "M9", "cells", "die"):
+    for li in layout.layer_indexes():
+        info = layout.get_info(li)
+        if info.name == name or (name == "M9" and info.layer == 28 and info.datatype == 0):
+            node = pya.LayerPropertiesNode()
+            node.source = "%d/%d@1" % (info.layer, info.datatype)
+            node.fill_color, node.frame_color = colours[name]
+            node.dither_pattern = {"M9": 12, "die": 1}.get(name, 0)
+            node.transparent = name == "M9"
+            view.insert_layer(view.end_layers(), node)
+view.max_hier()
 view.zoom_fit()
-
-# Layer colours
-for layer in view.each_layer():
-    name = layer.source
-    layer.visible = True
-    layer.fill_color = 0x9e9e9e
-    layer.frame_color = 0x7a7a7a
-    if "OUTLINE" in name:
-        layer.fill_color = 0xd0d0d0
-        layer.frame_color = 0x404040
-    elif name.startswith("M1") or name.startswith("V"):
-        layer.visible = False
-    elif name.startswith("M2") or name.startswith("M3"):
-        layer.fill_color = 0x4a90d9
-    elif name.startswith("M4") or name.startswith("M5"):
-        layer.fill_color = 0xd9534f
-    elif name.startswith("M6") or name.startswith("M7"):
-        layer.fill_color = 0x5cb85c
-    else:
-        layer.fill_color = 0xf0ad4e
-    layer.dither_pattern = 1
-
-size = int(globals().get("width", "1200"))  # noqa: F821
-view.save_image(png, size, int(size * 0.7))  # noqa: F821
+size = int(globals().get("width", "1000"))  # noqa: F821
+view.save_image(png, size, int(size * 0.68))  # noqa: F821

@@ -120,4 +120,4 @@ ci: bench
 clean:
 	rm -rf build/flow/$(RUN)
 
--include flow/backend.mk
+include flow/backend.mk

@@ -144,7 +144,7 @@ The effect of each reset alone is given in the table below.
 Event                       Effect
 ==========================  ============================================================================
 core_rst_n alone            Every core unit returns to idle. Pending output is dropped and tvalid is low
-                            from the first cycle of the reset. The TRS burst restarts and the grid result
+                            from the second cycle of the core logic reset. The TRS burst restarts and the grid result
                             returns to zero Doppler with one cluster. Configuration registers take their
                             reset values and STATUS clears. The Wiener table keeps its contents.
                             After the reset every pilot beat is accepted and discarded until the first beat

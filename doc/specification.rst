@@ -279,8 +279,10 @@ table is a core_clk register, and requests cross by a toggle handshake that need
 
 Each domain has an active-low reset, asserted asynchronously at the pin and synchronized in its own domain
 by a two-flop synchronizer. Registers are reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. The core logic reset lasts four cycles longer than the synchronized core reset, so the
-AXI4-Lite side drops its readies before the core logic enters reset.
+asynchronous reset. The core logic reset starts three core cycles after the synchronized core reset and
+ends seven cycles after it. The AXI4-Lite side sees the synchronized core reset, drops its readies within
+two core cycles and keeps them low for four lite cycles after it ends, so no access is accepted while the
+core logic is in reset. The core reset pin must be held low for at least two core cycles.
 
 The block has two modes. In func scan_en is 0. In shift scan_en is 1, both clock ports run at 10.000 ns in
 phase, and eight scan chains are shifted. Full scan covers every flop except the first stage of each reset

@@ -32,9 +32,22 @@ proc track_grid {layer direction} {
   return [list [lindex $tracks 0] [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
 }
 
+# True where an M5 pin at x would touch the core grid's M5 straps, which run
+# right up to the notch edge. Each strap period holds a VDD and a VSS strap.
+proc on_m5_strap {x} {
+  set core_x [[$::block getCoreArea] xMin]
+  set period [to_dbu $::m5_strap_pitch]
+  set clearance [to_dbu [expr {0.040 + 0.012}]]
+  set strap_from [expr {[to_dbu $::m5_strap_offset] - $clearance}]
+  set strap_to [expr {[to_dbu [expr {$::m5_strap_offset + 2 * $::m5_strap_width + $::m5_strap_spacing}]] + $clearance}]
+  set phase [expr {($x - $core_x) % $period}]
+  return [expr {$phase >= $strap_from && $phase <= $strap_to}]
+}
+
 # Spreads pins evenly around the middle of a span, on the layer's tracks. The
-# pin reaches from the edge at fixed into the core (inward is +1 or -1).
-proc spread {names layer pitch span_from span_to fixed direction inward} {
+# pin reaches from the edge at fixed into the core (inward is +1 or -1). With
+# avoid_straps, a pin that would land on an M5 strap moves to the next track.
+proc spread {names layer pitch span_from span_to fixed direction inward {avoid_straps 0}} {
   lassign [track_grid $layer $direction] track track_pitch
   set pitch [to_dbu $pitch]
   set length [expr {$pitch * ([llength $names] - 1)}]
@@ -47,6 +60,9 @@ proc spread {names layer pitch span_from span_to fixed direction inward} {
   set width [to_dbu 0.024]
   set middle [expr {$fixed + $inward * $depth / 2}]
   foreach name $names {
+    while {$avoid_straps && [on_m5_strap $position]} {
+      incr position $track_pitch
+    }
     if {$direction eq "x"} {
       set location [list [to_microns $position] [to_microns $middle]]
       set size [list [to_microns $width] [to_microns $depth]]
@@ -66,7 +82,7 @@ proc spread {names layer pitch span_from span_to fixed direction inward} {
 # core, so no shape lies inside the notch.
 
 set pilot [ports_matching {s_axis_pilot_*}]
-spread $pilot $pin_layer_vertical $pin_pitch_vertical $notch_x0 $notch_x1 $notch_y0 x -1
+spread $pilot $pin_layer_vertical $pin_pitch_vertical $notch_x0 $notch_x1 $notch_y0 x -1 1
 
 # ==============================================================================
 # Estimate stream, west edge

@@ -10,7 +10,7 @@ set aspect_ratio           1.5
 set notch_width_fraction   0.40
 set notch_height_fraction  0.45
 set core_margin            2.16
-set notch_edge_clearance   0.036
+set notch_edge_clearance   0.048
 set hold_buffers_per_input 5
 set hold_buffer_cell       BUFx2_ASAP7_75t_L
 
@@ -35,6 +35,10 @@ set pin_pitch_vertical     0.240
 # Power grid
 # ------------------------------------------------------------------------------
 set tap_cell               TAPCELL_ASAP7_75t_L
+set m5_strap_offset        0.300
+set m5_strap_width         0.120
+set m5_strap_spacing       0.072
+set m5_strap_pitch         5.40
 set tap_distance           25
 set block_supply_layer     M9
 

@@ -317,6 +317,35 @@ def check_pins(block, settings, report):
     report.item("pin sides", not misplaced, "%d pins off their edge %s" % (len(misplaced), misplaced[:4]))
 
 
+def supply_shapes(block):
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if shape.isVia():
+                    continue
+                yield shape.getTechLayer().getName(), box_of(shape)
+
+
+def check_pin_clearance(block, settings, report):
+    # A pin must keep the layer's spacing from every supply strap on its layer.
+    spacing = round(0.040 * block.getDbUnitsPerMicron())
+    straps = {}
+    for layer, box in supply_shapes(block):
+        straps.setdefault(layer, []).append(box)
+    touching = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for layer, box in pin_boxes(bterm):
+            if any(overlaps(bloat(box, spacing - 1), strap) for strap in straps.get(layer, [])):
+                touching.append(bterm.getName())
+                break
+    report.item("pin clearance", not touching,
+                "%d pins within 40 nm of a supply strap %s" % (len(touching), touching[:4]))
+
+
 def check_layers(block, settings, report):
     top = layer_number(settings["max_routing_layer"])
     report.item("routing setting", top <= 7 and layer_number(settings["min_routing_layer"]) >= 1,
@@ -431,6 +460,7 @@ def main():
     check_notch(block, settings, report)
     check_macros(block, settings, report)
     check_pins(block, settings, report)
+    check_pin_clearance(block, settings, report)
     check_layers(block, settings, report)
     check_scan(block, settings, report)
     print("%d failed" % report.failures if report.failures else "all floorplan and scan checks passed")

@@ -1,0 +1,143 @@
+# ==============================================================================
+# eco.tcl : timing and router ECO on the routed database
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir backend_settings.tcl]
+load_corners
+
+set run_dir $::env(RUN_DIR)
+set_dont_use [get_lib_cells $dont_use_cells]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ==============================================================================
+# Extracted timing
+# ==============================================================================
+
+define_process_corner -ext_model_index 0 X
+proc extract {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::env(RUN_DIR)/5_3_eco.spef
+  read_spef -corner ss $::env(RUN_DIR)/5_3_eco.spef
+  read_spef -corner ff $::env(RUN_DIR)/5_3_eco.spef
+}
+
+proc slack {side} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+}
+
+# The routed database keeps no marker, so the count comes from the last
+# router report of this run.
+proc router_markers {report} {
+  if {![file exists $report]} {
+    return -1
+  }
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+extract
+set ::clock_tree_built 1
+read_constraints
+
+set setup_before [slack max]
+set hold_before  [slack min]
+set markers [router_markers $run_dir/5_2_route_drc.rpt]
+utl::report [format "before ECO: setup %.1f ps, hold %.1f ps, router violations %d" $setup_before $hold_before $markers]
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+# Only new and resized cells may move. Every other cell is locked around the
+# legalizer, and the nets of the cells that changed lose their wires so that
+# the router takes them again.
+
+set changed 0
+if {$setup_before < 0 || $hold_before < 0} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  if {$setup_before < 0} {
+    repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization $max_utilization
+  }
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_utilization
+  set_dont_use [get_lib_cells $hold_delay_cells]
+
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  utl::report "ECO changed $changed cells on [dict size $touched] nets"
+}
+
+# ==============================================================================
+# Detailed route
+# ==============================================================================
+# The router runs again when cells changed or the last route left markers.
+
+if {$changed || $markers != 0} {
+  detailed_route \
+    -output_drc $run_dir/5_3_eco_drc.rpt \
+    -droute_end_iter $route_end_iteration \
+    -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 60 "some nets are not routed after the ECO"
+  }
+  check_antennas -report_file $run_dir/5_3_antennas.rpt
+}
+
+write_stage
+
+# ==============================================================================
+# Figures
+# ==============================================================================
+
+extract
+utl::report [format "after ECO: setup %.1f ps, hold %.1f ps" [slack max] [slack min]]
+report_tns -max
+report_tns -min

@@ -1,0 +1,220 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_targets.py : final layout against the block's own targets
+# ==============================================================================
+"""Usage: scripts/check_targets.py RUN_DIR   (reads 6_final.odb and 6_final_targets.rpt)"""
+
+import os
+import re
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+try:
+    import odb
+except ImportError:
+    # Plain Python has no database reader, so the script runs again in OpenROAD.
+    os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
+
+CLOCKS = ("core_clk", "lite_clk")
+CORNERS = ("ss", "ff")
+SKEW_PS = 80.0
+SLVT_SHARE = 0.32
+PLANNED_CELLS = 48000
+SIGNAL_TOP = 7
+SUPPLY_LAYERS = ("M8", "M9")
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, name, passed, detail):
+        print("%-4s %-24s %s" % ("PASS" if passed else "FAIL", name, detail))
+        if not passed:
+            self.failures += 1
+
+    def info(self, name, detail):
+        print("%-4s %-24s %s" % ("INFO", name, detail))
+
+
+# ==============================================================================
+# Inputs
+# ==============================================================================
+
+def read_settings():
+    settings = {}
+    with open(os.path.join(ROOT, "flow", "settings.tcl")) as handle:
+        for line in handle:
+            match = re.match(r"^set\s+(\w+)\s+(\S+)", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def load_block(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    chip = db.getChip()
+    return chip.getBlock() if chip else None
+
+
+# The notch as flow/common.tcl cuts it: the north-east corner of the core,
+# snapped to the site grid in x and the row grid in y.
+def notch_area(block, settings):
+    core = block.getCoreArea()
+    site = block.getRows()[0].getSite()
+    width = int(round((core.xMax() - core.xMin()) * float(settings["notch_width_fraction"])))
+    height = int(round((core.yMax() - core.yMin()) * float(settings["notch_height_fraction"])))
+    width = width // site.getWidth() * site.getWidth()
+    height = height // site.getHeight() * site.getHeight()
+    return width * height
+
+
+def read_clock_report(path):
+    found = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 12 and fields[0] == "clock":
+                values = dict(zip(fields[::2], fields[1::2]))
+                found[(values["clock"], values["corner"])] = {key: float(values[key]) for key in ("pins", "min_ps", "mean_ps", "max_ps")}
+    return found
+
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+def check_clocks(run_dir, report):
+    path = os.path.join(run_dir, "6_final_targets.rpt")
+    database = os.path.join(run_dir, "6_final.odb")
+    if not os.path.exists(path):
+        report.item("clock report", False, "%s is missing" % path)
+        return
+    if os.path.getmtime(path) < os.path.getmtime(database):
+        report.item("clock report", False, "%s is older than the database" % path)
+        return
+    clocks = read_clock_report(path)
+    for corner in CORNERS:
+        missing = [clock for clock in CLOCKS if (clock, corner) not in clocks]
+        if missing:
+            report.item("clock section %s" % corner, False, "no section for %s" % ", ".join(missing))
+            continue
+        for clock in CLOCKS:
+            figures = clocks[(clock, corner)]
+            skew = figures["max_ps"] - figures["min_ps"]
+            report.item("skew %s %s" % (clock, corner), skew <= SKEW_PS,
+                        "%.1f ps over %d registers, insertion %.1f to %.1f ps, mean %.1f ps"
+                        % (skew, figures["pins"], figures["min_ps"], figures["max_ps"], figures["mean_ps"]))
+        across = max(clocks[(clock, corner)]["max_ps"] for clock in CLOCKS) - min(clocks[(clock, corner)]["min_ps"] for clock in CLOCKS)
+        report.item("skew both %s" % corner, across <= SKEW_PS, "%.1f ps across %s, limit %.0f ps" % (across, " and ".join(CLOCKS), SKEW_PS))
+
+
+def logic_cells(block):
+    cells = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or not master.getType().startswith("CORE") or master.getName().startswith(PHYSICAL_ONLY):
+            continue
+        cells.append(inst)
+    return cells
+
+
+def check_cells(block, settings, report):
+    cells = logic_cells(block)
+    if not cells:
+        report.item("cells", False, "the database holds no logic cell")
+        return
+    slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_ASAP7_75t_SL"))
+    share = slvt / len(cells)
+    report.item("SLVT share", share <= SLVT_SHARE, "%d of %d cells, %.1f%%, limit %.0f%%" % (slvt, len(cells), 100 * share, 100 * SLVT_SHARE))
+    report.info("placed cells", "%d against the planned %d (%+.1f%%)" % (len(cells), PLANNED_CELLS, 100.0 * (len(cells) - PLANNED_CELLS) / PLANNED_CELLS))
+
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    l_core = ((core.xMax() - core.xMin()) * (core.yMax() - core.yMin()) - notch_area(block, settings)) / dbu ** 2
+    used = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType().startswith("CORE") and not master.getName().startswith(("FILLER", "DECAP")):
+            used += master.getWidth() * master.getHeight() / dbu ** 2
+    # Timing repair is capped at this utilisation, so a layout above it was
+    # not built by this flow's settings.
+    limit = float(re.search(r"set\s+max_utilization\s+(\S+)", open(os.path.join(ROOT, "flow", "backend_settings.tcl")).read()).group(1))
+    utilisation = 100 * used / l_core
+    report.item("L core utilisation", utilisation <= limit,
+                "%.1f%% of %.0f um2 (cells, taps and macros), repair limit %.0f%%" % (utilisation, l_core, limit))
+
+
+def layer_number(name):
+    match = re.match(r"^M(\d)$", name)
+    return int(match.group(1)) if match else 0
+
+
+def check_layers(block, report):
+    lengths = {}
+    high = set()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                layer = shape.layer
+                if layer.getType() != "ROUTING":
+                    continue
+                box = shape.shape.getBox()
+                lengths[layer.getName()] = lengths.get(layer.getName(), 0) + max(box.dx(), box.dy())
+                if layer_number(layer.getName()) > SIGNAL_TOP:
+                    high.add(net.getName())
+    if not lengths:
+        report.item("signal routing", False, "no signal net is routed")
+        return
+    dbu = block.getDbUnitsPerMicron()
+    report.info("signal wire", ", ".join("%s %.0f um" % (name, lengths[name] / dbu) for name in sorted(lengths, key=layer_number)))
+    report.item("signal layers", not high, "%d signal nets above M%d %s" % (len(high), SIGNAL_TOP, sorted(high)[:3]))
+
+    supply = set()
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.getTechLayer() is not None:
+                    supply.add(box.getTechLayer().getName())
+    missing = [layer for layer in SUPPLY_LAYERS if layer not in supply]
+    report.item("supply layers", not missing, "supply straps on %s, missing %s" % (", ".join(sorted(supply, key=layer_number)), missing))
+
+
+def main():
+    if len(sys.argv) != 2:
+        print(__doc__.strip())
+        sys.exit(2)
+    run_dir = os.path.abspath(sys.argv[1])
+    database = os.path.join(run_dir, "6_final.odb")
+    if not os.path.exists(database):
+        print("FAIL database                 %s is missing" % database)
+        sys.exit(1)
+    block = load_block(database)
+    if block is None:
+        print("FAIL database                 %s holds no block" % database)
+        sys.exit(1)
+
+    report = Report()
+    check_clocks(run_dir, report)
+    check_cells(block, read_settings(), report)
+    check_layers(block, report)
+    print("TARGETS %s: %d failed" % ("FAIL" if report.failures else "PASS", report.failures))
+    sys.exit(1 if report.failures else 0)
+
+
+if __name__ == "__main__":
+    main()

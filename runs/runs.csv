@@ -1,2 +1,5 @@
 run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC,area (um2)
+r01_first_synthesis,synthesis,not timed,not timed,not timed,none,not routed,23450
 r02_first_placement,detailed placement,-0.252,-64.6,0.010,0.10,not routed,26424
+be01_back_end_bring_up,GDS (54k-cell earlier netlist),-0.484,not recorded,-0.097,0,1,not recorded
+r03_retimed_placement,detailed placement,-0.092,-1.95,0.010,not recorded,not routed,26578

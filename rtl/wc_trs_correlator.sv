@@ -315,7 +315,6 @@ module wc_trs_correlator
   logic               operand_clk;
   logic signed [15:0] stored_re [2];
   logic signed [15:0] stored_im [2];
-  logic [31:0]        sample;
   logic [3:0]         pick_role;
   logic               pick_done;
 
@@ -326,12 +325,21 @@ module wc_trs_correlator
     .gated_clk   (operand_clk)
   );
 
+  // The new sample feeds all sixteen 16x8 multipliers, so each product term
+  // gets its own copy. Kept apart, because merged copies left one register
+  // with a fanout of about 190 and a 350 ps buffer tree.
+  (* keep *) logic [31:0] sample [2][4];
+
   always_ff @(posedge operand_clk) begin
     stored_re[0] <= word_a[15:0];
     stored_im[0] <= word_a[31:16];
     stored_re[1] <= word_b[15:0];
     stored_im[1] <= word_b[31:16];
-    sample       <= word_x[31:0];
+    for (int s = 0; s < 2; s++) begin
+      for (int term = 0; term < 4; term++) begin
+        sample[s][term] <= word_x[31:0];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -353,16 +361,15 @@ module wc_trs_correlator
   // s = 0 for A, 1 for B; terms re*x_re, im*x_im, re*x_im, im*x_re; half 0
   // low byte, 1 high byte.
   logic               product_clk;
-  logic signed [23:0] sample_re [2];
-  logic signed [23:0] sample_im [2];
   logic signed [23:0] partial [2][4][2];
   logic [3:0]         product_role;
   logic               product_done;
 
-  assign sample_re[0] = {16'd0, sample[7:0]};
-  assign sample_re[1] = 24'(signed'(sample[15:8]));
-  assign sample_im[0] = {16'd0, sample[23:16]};
-  assign sample_im[1] = 24'(signed'(sample[31:24]));
+  function automatic logic signed [23:0] sample_byte(input logic [31:0] word, input int part, input int half);
+    logic [7:0] byte_value;
+    byte_value = word[16 * part + 8 * half +: 8];
+    return (half == 0) ? {16'd0, byte_value} : 24'(signed'(byte_value));
+  endfunction
 
   wc_clock_gate product_gate (
     .clk         (clk),
@@ -374,10 +381,10 @@ module wc_trs_correlator
   always_ff @(posedge product_clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int half = 0; half < 2; half++) begin
-        partial[s][0][half] <= 24'(stored_re[s]) * sample_re[half];
-        partial[s][1][half] <= 24'(stored_im[s]) * sample_im[half];
-        partial[s][2][half] <= 24'(stored_re[s]) * sample_im[half];
-        partial[s][3][half] <= 24'(stored_im[s]) * sample_re[half];
+        partial[s][0][half] <= 24'(stored_re[s]) * sample_byte(sample[s][0], 0, half);
+        partial[s][1][half] <= 24'(stored_im[s]) * sample_byte(sample[s][1], 1, half);
+        partial[s][2][half] <= 24'(stored_re[s]) * sample_byte(sample[s][2], 1, half);
+        partial[s][3][half] <= 24'(stored_im[s]) * sample_byte(sample[s][3], 0, half);
       end
     end
   end

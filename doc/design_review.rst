@@ -70,23 +70,24 @@ named as in the testbench (``+case=NAME``).
      - Serious
      - Lane estimate raised to 15,000 cells. LANES is set from the first synthesis with hold and repair
        buffers counted.
-     - First synthesis, recorded in the run table
+     - Run r01 (first synthesis)
    * - DR-8
      - The west strip held the FIFO, tap windows, tables and both lanes at about 92% density while the
        south-east leg was 22% full.
      - Serious
      - The solver moves to the south-east leg and the lanes take the west leg up to x = 95 um.
-     - First placement density map and floorplan check
+     - Runs r02 and r03 (placement picture, unit centroids). Open: with LANES = 1 the lane fills most
+       of the L, and the solver placed in the west leg (r03).
    * - DR-9
      - Scan flops and about 4,000 macro-input hold buffers were left out of the core size.
      - Minor
      - The core is sized with both counted.
-     - Floorplan utilisation check in CI
+     - ``check_floorplan.py`` utilisation item in ``make ci``
    * - DR-10
      - The 134-bit 16:1 read mux of the output FIFO was left out of the output stage estimate.
      - Minor
      - Output stage budgeted at 3,100 cells.
-     - First synthesis, recorded in the run table
+     - Run r01 (first synthesis)
    * - DR-11
      - A slot that lost a DMRS symbol never starts its output.
      - Minor

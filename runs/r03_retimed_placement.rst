@@ -55,7 +55,31 @@ timing repair. The placement ran before the pilot pins were moved off the M5 str
 ``pin clearance`` of ``check_floorplan.py`` fails on this database with six pilot pins on a strap), so a
 rebuild from the current scripts places those pins a few tracks apart.
 
-4. Not checked
+4. Unit positions
+=================
+
+Flat synthesis keeps unit names only on registers, so the positions below are the centroids of each
+unit's flip-flops and macros on the r03 placement, in core coordinates of the 303 by 202 um core box. No
+region was given to the placer.
+
+=====================  =========  ============  ======================================
+Unit                   Registers  Centroid um   Against the floorplan table
+=====================  =========  ============  ======================================
+Output lanes           6,334      122, 84       centre of the L, not the west leg
+Register block         3,525      38, 40        south-west corner, as planned
+Slot buffers           1,966      116, 124      beside the lanes
+TRS correlator         1,836      111, 165      under and between the TRS macros
+Doppler solver         1,641      70, 116       west leg, not the south-east leg
+Solve stage            751        186, 82       above the bank row, as planned
+Pilot input            592        206, 111      under the pilot pins, as planned
+=====================  =========  ============  ======================================
+
+The lane is now about 60% of the cells, so it spreads over most of the L whatever its guide. The solver
+settled in the west leg beside the slot buffers that it writes, the opposite of the plan's fix for DR-8.
+Because setup closes at placement without regions (the remaining misses are inside single stages), no
+region was added. This stays open in the review table.
+
+5. Not checked
 ==============
 
 The plan's margin is 50 ps at placement. The remaining 92 ps was left to the repair inside the clock tree

@@ -92,7 +92,8 @@ b = 14 k + l for tone k and symbol l, so a slot of N_PRB PRBs sends 168 N_PRB be
 -------------
 
 The slave handles one write and one read at a time. A write is performed once its address and data have
-both been accepted, and its response follows the write. wstrb is ignored. A read returns the value of the
+both been accepted, and its response follows the write. wstrb and address bits 1 and 0 are ignored, so
+every access is a whole word. A read returns the value of the
 register when the read is performed in the core domain. When a write and a read are accepted in the same
 lite_clk cycle, the write is performed first. Unmapped addresses answer SLVERR on reads and writes, with
 read data 0. Writes to read-only registers are ignored and answer OKAY.

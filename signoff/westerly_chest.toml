@@ -51,6 +51,19 @@ modes     = ["func"]
 driver    = "BUFx2_ASAP7_75t_L"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb"]
+reason = "registers are whole 32-bit words: the byte offset within a word and the write strobes are ignored, as the interface specification states"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]

@@ -15,6 +15,10 @@ estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
 repair_design
+
+# Sizing and buffering on the placed cells close what placement left, mostly
+# the fanout of operand registers into the multipliers (run r06).
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 4
 global_connect
 
 # ==============================================================================

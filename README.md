@@ -13,24 +13,25 @@ Placed layout of run r03 (standard cells light, macros dark, pins at the edges).
 ## Targets and results
 
 The targets of the specification are given against the latest measured figures below. Figures come from
-the runs in `runs/` on commit 41a1ac8 (RTL) and 77610a2 (flow), unless the run says otherwise.
+the runs in `runs/`. The RTL of runs r03 and later is commit 41a1ac8, with the correlator's sample copies
+from r06 on; the flow is that of the commit named in each run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | -92 ps WNS after detailed placement, estimated wires, ideal clocks | r03 | not met |
-| AXI4-Lite clock | 500 MHz, synchronous with core_clk | timed with core_clk in the same run | r03 | not met (shares the figure above) |
+| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | -51 ps WNS, -0.61 ns TNS after placement and setup repair, estimated wires, ideal clocks | r06 | not met |
+| AXI4-Lite clock | 500 MHz, synchronous with core_clk | timed with core_clk in the same run | r06 | not met (shares the figure above) |
 | Scan shift | 100 MHz | SDC mode `shift` in place, not yet timed on a routed database | r03 | open |
-| Hold | 8 ps uncertainty, SS and FF | +9.7 ps at SS with ideal clocks; FF not yet timed on this RTL | r03 | open |
+| Hold | 8 ps uncertainty, SS and FF | +9.9 ps at SS with ideal clocks; FF not yet timed on this RTL | r06 | open |
 | Clock skew | within 80 ps | 76 ps SS, 55 ps FF after the tree on the LANES = 1 placement, before repair | be01 | open |
 | Port budgets | 400, 500, 550 and 900 ps | in the SDC; early sign-off passes sdc and constrained | r02 | constraints met, timing open |
-| SLVT share | at most 32% of cells | 6.4% of placed standard cells | r03 | met so far |
+| SLVT share | at most 32% of cells | 5.4% of placed standard cells | r06 | met so far |
 | Starting utilisation | 53% | core sized at 53%; 52.9% of the L after placement | r03 | met |
 | Routing layers | signals M1 to M7, M8 and M9 power | flow set to M2 to M7; not routed yet | r03 | open |
 | Static IR drop | within 2% per rail | not analysed | | open |
 | Output throughput, 30% ready drops | within 2% of min(LANES/4, 0.70) | 100.0% | bench `workload` | met |
 | Bit-exact estimates | against the reference model | all 12 testbench runs pass | bench | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; 27 of 30 and 15 of 20 in the first draw | `make ci` | met |
-| Placed cells | about 48,000 (an estimate) | 141,466 instances, 135,419 synthesised cells | r03 | missed |
+| Placed cells | about 48,000 (an estimate) | 143,742 instances, 135,419 synthesised cells | r06 | missed |
 | Macro area | at least 7,700 um2 | 7,725 um2 | r02 | met |
 
 
@@ -81,8 +82,8 @@ Closed:
   `scripts/check_floorplan.py`.
 
 Open, each with its figure in `signoff/pending`:
-- Setup at SS misses 1.0 ns by 92 ps after placement (r03), against the 50 ps that the plan allows before
-  routing. The repair inside the clock-tree stage has not finished on this database.
+- Setup at SS misses 1.0 ns by 51 ps after placement and setup repair (r06), at the 50 ps that the plan
+  allows before routing. The clock tree and its repair have not yet finished on the full design.
 - The clock tree, routing, GDS, power, IR drop, DRC and LVS have run only on an earlier, smaller netlist
   used to bring the stages up (be01). No whole `signoff run` on the full design exists yet, so nothing is
   signed off and no hand-off view is built.

@@ -89,6 +89,6 @@ Open, each with its figure in `signoff/pending`:
   signed off and no hand-off view is built.
 - The block has about three times the estimated 48,000 cells, because one lane's forty 12x16 products map
   to about 61,500 cells (r01).
-- The CI flow target takes about 40 minutes, against an aim of 20, mostly in timing-driven global
-  placement.
+- `make ci` took 55 minutes on a clean checkout of the build machine, against an aim of 20, most of it in
+  synthesis and timing-driven global placement of the 135,000-cell netlist.
 - RTL freeze is not declared yet.

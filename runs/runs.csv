@@ -4,3 +4,5 @@ r02_first_placement,detailed placement,-0.252,-64.6,0.010,0.10,not routed,26424
 be01_back_end_bring_up,GDS (54k-cell earlier netlist),-0.484,not recorded,-0.097,0,1,not recorded
 r03_retimed_placement,detailed placement,-0.092,-1.95,0.010,not recorded,not routed,26578
 r06_placement_repair,detailed placement with setup repair,-0.051,-0.61,0.010,not recorded,not routed,26752
+r07_ci_placement,detailed placement with setup repair (clean checkout),-0.044,-0.63,0.010,not recorded,not routed,26751
+r07_first_tree,clock tree with repair (placement before repair),-0.071,-8.68,-0.071,not routed,not routed,28598

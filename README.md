@@ -8,7 +8,7 @@ the equalizer. The block is **not signed off**: the figures below come from the 
 
 ![Placed layout: the L outline, the seven bank macros on the south edge, the TRS pair against the notch](doc/layout_placed.png)
 
-Placed layout of run r03 (standard cells light, macros dark, pins at the edges).
+Placed layout of run r07, from a clean checkout (standard cells light, macros dark, pins at the edges).
 
 ## Targets and results
 
@@ -18,20 +18,20 @@ from r06 on; the flow is that of the commit named in each run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | -51 ps WNS, -0.61 ns TNS after placement and setup repair, estimated wires, ideal clocks | r06 | not met |
-| AXI4-Lite clock | 500 MHz, synchronous with core_clk | timed with core_clk in the same run | r06 | not met (shares the figure above) |
+| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | -43.6 ps WNS, -0.63 ns TNS after placement and setup repair, estimated wires, ideal clocks; -71 ps after the first tree | r07 | not met |
+| AXI4-Lite clock | 500 MHz, synchronous with core_clk | timed with core_clk in the same run | r07 | not met (shares the figure above) |
 | Scan shift | 100 MHz | SDC mode `shift` in place, not yet timed on a routed database | r03 | open |
-| Hold | 8 ps uncertainty, SS and FF | +9.9 ps at SS with ideal clocks; FF not yet timed on this RTL | r06 | open |
-| Clock skew | within 80 ps | 76 ps SS, 55 ps FF after the tree on the LANES = 1 placement, before repair | be01 | open |
+| Hold | 8 ps uncertainty, SS and FF | +9.9 ps with ideal clocks; -71 ps after the first tree, on scan inputs of gated registers | r07 | not met |
+| Clock skew | within 80 ps | mean insertion of the two clocks 10.3 ps apart (630 ps SS); register spread not yet measured | r07 | open |
 | Port budgets | 400, 500, 550 and 900 ps | in the SDC; early sign-off passes sdc and constrained | r02 | constraints met, timing open |
-| SLVT share | at most 32% of cells | 5.4% of placed standard cells | r06 | met so far |
-| Starting utilisation | 53% | core sized at 53%; 52.9% of the L after placement | r03 | met |
+| SLVT share | at most 32% of cells | 5.2% of placed standard cells | r07 | met so far |
+| Starting utilisation | 53% | core sized at 53%; 52.9% of the L after placement | r07 | met |
 | Routing layers | signals M1 to M7, M8 and M9 power | flow set to M2 to M7; not routed yet | r03 | open |
 | Static IR drop | within 2% per rail | not analysed | | open |
 | Output throughput, 30% ready drops | within 2% of min(LANES/4, 0.70) | 100.0% | bench `workload` | met |
 | Bit-exact estimates | against the reference model | all 12 testbench runs pass | bench | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; 27 of 30 and 15 of 20 in the first draw | `make ci` | met |
-| Placed cells | about 48,000 (an estimate) | 143,742 instances, 135,419 synthesised cells | r06 | missed |
+| Placed cells | about 48,000 (an estimate) | 143,742 instances, 135,419 synthesised cells | r07 | missed |
 | Macro area | at least 7,700 um2 | 7,725 um2 | r02 | met |
 
 
@@ -82,10 +82,11 @@ Closed:
   `scripts/check_floorplan.py`.
 
 Open, each with its figure in `signoff/pending`:
-- Setup at SS misses 1.0 ns by 51 ps after placement and setup repair (r06), at the 50 ps that the plan
-  allows before routing. The clock tree and its repair have not yet finished on the full design.
-- The clock tree, routing, GDS, power, IR drop, DRC and LVS have run only on an earlier, smaller netlist
-  used to bring the stages up (be01). No whole `signoff run` on the full design exists yet, so nothing is
+- Setup at SS misses 1.0 ns by 43.6 ps after placement and setup repair (r07, clean checkout), inside the
+  50 ps that the plan allows before routing. After the first full-size clock tree, setup misses by 71 ps
+  and hold by 71 ps on scan inputs of gated registers (r07).
+- Routing, GDS, power, IR drop, DRC and LVS have run only on an earlier, smaller netlist used to bring the
+  stages up (be01). No whole `signoff run` on the full design exists yet, so nothing is
   signed off and no hand-off view is built.
 - The block has about three times the estimated 48,000 cells, because one lane's forty 12x16 products map
   to about 61,500 cells (r01).

@@ -12,8 +12,11 @@ set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_7
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-set clock_root_buffer   BUFx12_ASAP7_75t_L
-set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# SLVT clock buffers: on the placed design they gave a mean insertion of
+# 418 ps at SS against 483 ps in LVT, and a register spread (1st to 99th
+# percentile) of 66 ps against 86 ps, before any repair (run r08).
+set clock_root_buffer   BUFx12_ASAP7_75t_SL
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_delay_buffer  BUFx4_ASAP7_75t_L
 set clock_wire_layer    M5
 set clock_layers        M4-M7
@@ -25,6 +28,13 @@ set tree_balance_ps     10
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
+# Hold is repaired first by delay cells at the endpoints (below), then by
+# repair_timing -hold -allow_setup_violations for what those leave. Without
+# that option the repair skips every driver whose worst setup path already
+# misses: on the first full-size tree it inserted 8 buffers and left hold at
+# -71 ps. With it alone, 176 buffers gave +12 ps of hold but cost 14 ps of
+# setup, while the endpoint cells gave the same hold at no setup cost
+# (run r08). A hold miss fails at any clock rate, a setup miss only lowers it.
 set setup_margin_ps     5
 set hold_margin_ps      12
 set max_utilization     80
@@ -86,4 +96,82 @@ proc load_corners {{corners {ss SS ff FF}}} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
   set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# ------------------------------------------------------------------------------
+# Hold at the endpoint
+# ------------------------------------------------------------------------------
+# repair_timing -hold buffers at the driver of a short path. Where that driver
+# also starts a long path, as a shift register's output does through its
+# placement buffers, the delay lands on the long path too: on the first
+# full-size tree one such buffer cost a lane multiplier path 98 ps (run r08).
+# Here delay cells go in front of the violating endpoint pin alone, and only
+# where that pin's own setup slack covers about two and a half times the
+# missing hold, since a delay cell is that much slower at SS than at FF.
+# repair_timing -hold then takes what is left.
+
+set hold_cells_by_deficit {
+  30 HB4xp67_ASAP7_75t_L
+  18 HB3xp67_ASAP7_75t_L
+  10 HB2xp67_ASAP7_75t_L
+  0  HB1xp67_ASAP7_75t_L
+}
+
+set endpoint_hold_cells 0
+
+proc hold_endpoints {} {
+  set pins [all_registers -data_pins]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*"] -filter "direction == input"] {
+    if {[get_property $pin is_clock] ne "1"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc repair_endpoint_hold {margin_ps passes {parasitics -placement}} {
+  set total 0
+  set skipped {}
+  set pins [hold_endpoints]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set count 0
+    foreach pin $pins {
+      set hold [get_property $pin slack_min]
+      if {$hold eq "INF" || $hold >= $margin_ps} {
+        continue
+      }
+      set deficit [expr {$margin_ps - $hold}]
+      set setup [get_property $pin slack_max]
+      if {$setup ne "INF" && $setup < 2.5 * $deficit + 20} {
+        dict set skipped [get_full_name $pin] [format "hold %.1f setup %.1f" $hold $setup]
+        continue
+      }
+      foreach {floor cell} $::hold_cells_by_deficit {
+        if {$deficit > $floor} {
+          break
+        }
+      }
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      # Names stay unique across stages: a later stage skips those in use.
+      while {[$::block findInst hold_endpoint_[incr ::endpoint_hold_cells]] ne "NULL"} {}
+      set index $::endpoint_hold_cells
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -location [list [to_microns $x] [to_microns $y]] \
+        -buffer_name hold_endpoint_$index -net_name hold_endpoint_net_$index
+      incr count
+    }
+    utl::report "endpoint hold pass $pass: $count delay cells"
+    incr total $count
+    if {$count == 0} {
+      break
+    }
+    if {$parasitics ne "none"} {
+      estimate_parasitics $parasitics
+    }
+  }
+  utl::report "endpoint hold: $total delay cells, [dict size $skipped] endpoints left to repair_timing"
+  dict for {name why} $skipped {
+    utl::report "  left: $name $why"
+  }
+  return $total
 }

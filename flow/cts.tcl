@@ -31,10 +31,10 @@ foreach inst [$block getInsts] {
 # ==============================================================================
 # Trees
 # ==============================================================================
-# Clock buffers are kept to LVT. Dummy loads are left out, because the tree
-# builder finds no physical master for them with two corners loaded (CTS-0118).
+# Clock buffers are the SLVT ones named in backend_settings.tcl. Dummy loads
+# are left out, because the tree builder finds no physical master for them
+# with two corners loaded (CTS-0118).
 
-set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
@@ -44,8 +44,6 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none \
   -dont_use_dummy_load
-unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_use [get_lib_cells $dont_use_cells]
 
 # ==============================================================================
 # Macros onto register leaves
@@ -182,7 +180,9 @@ read_constraints
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization $max_utilization
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_utilization
+repair_endpoint_hold $hold_margin_ps 4
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_utilization \
+  -allow_setup_violations
 set_dont_use [get_lib_cells $hold_delay_cells]
 
 # ==============================================================================

@@ -58,23 +58,24 @@ utl::report [format "before ECO: setup %.1f ps, hold %.1f ps, router violations 
 # ==============================================================================
 # Repair
 # ==============================================================================
-# Only new and resized cells may move. Every other cell is locked around the
-# legalizer, and the nets of the cells that changed lose their wires so that
-# the router takes them again.
+# Hold only, by delay cells at the violating endpoints, on the extracted
+# parasitics. Setup is repaired after the tree: a setup repair here, with the
+# router's incremental mode open, stopped on a trial database with
+# RSZ-0074 (no global route for a net that the repair had changed), run r09.
+# Only new cells may move. Every other cell is locked around the legalizer,
+# and the nets of the cells that changed lose their wires so that the router
+# takes them again.
 
 set changed 0
-if {$setup_before < 0 || $hold_before < 0} {
+if {$hold_before < 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
   global_route -start_incremental
-  if {$setup_before < 0} {
-    repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization $max_utilization
-  }
   unset_dont_use [get_lib_cells $hold_delay_cells]
-  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_utilization
+  repair_endpoint_hold $hold_margin_ps 3 none
   set_dont_use [get_lib_cells $hold_delay_cells]
 
   set fixed {}

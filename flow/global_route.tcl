@@ -49,10 +49,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
+# Setup is repaired after the tree and again on extracted parasitics after
+# detailed routing, not here: on the full design, repair_timing -setup on
+# global-route parasitics had not finished its first pass after 26 minutes
+# (run r08), since each move reroutes its nets. Hold is repaired here, at
+# the endpoints first, so that the router sees the delay cells.
+
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization $max_utilization
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_utilization
+repair_endpoint_hold $hold_margin_ps 4 -global_routing
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_utilization \
+  -allow_setup_violations
 set_dont_use [get_lib_cells $hold_delay_cells]
 
 global_route -start_incremental

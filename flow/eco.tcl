@@ -119,9 +119,12 @@ if {$hold_before < 0} {
 # ==============================================================================
 # Detailed route
 # ==============================================================================
-# The router runs again when cells changed or the last route left markers.
+# The router runs again only when cells changed. Markers left by the full
+# route stay as they are: a repeat run of the router on a routed database of
+# the 54,000-cell trial netlist, with 1,398 new delay cells, reported 901,396
+# markers part way through its first pass and was stopped (run r09).
 
-if {$changed || $markers != 0} {
+if {$changed} {
   detailed_route \
     -output_drc $run_dir/5_3_eco_drc.rpt \
     -droute_end_iter $route_end_iteration \

@@ -134,7 +134,7 @@ proc repair_endpoint_hold {margin_ps passes {parasitics -placement}} {
   set skipped {}
   set pins [hold_endpoints]
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set count 0
+    set todo {}
     foreach pin $pins {
       set hold [get_property $pin slack_min]
       if {$hold eq "INF" || $hold >= $margin_ps} {
@@ -151,6 +151,23 @@ proc repair_endpoint_hold {margin_ps passes {parasitics -placement}} {
           break
         }
       }
+      lappend todo $pin $cell
+    }
+    set count [expr {[llength $todo] / 2}]
+    utl::report "endpoint hold pass $pass: $count delay cells"
+    if {$count == 0} {
+      break
+    }
+    # Each insertion updates the parasitics of its nets. On global-route
+    # parasitics that is a maze route per cell, which took the global-route
+    # stage over 48 minutes without ending a pass (run r10). So the cells go
+    # in on placement estimates, and the router takes their nets in one
+    # incremental pass afterwards.
+    if {$parasitics eq "-global_routing"} {
+      estimate_parasitics -placement
+      global_route -start_incremental
+    }
+    foreach {pin cell} $todo {
       lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
       # Names stay unique across stages: a later stage skips those in use.
       while {[$::block findInst hold_endpoint_[incr ::endpoint_hold_cells]] ne "NULL"} {}
@@ -158,12 +175,10 @@ proc repair_endpoint_hold {margin_ps passes {parasitics -placement}} {
       insert_buffer -buffer_cell $cell -load_pins [list $pin] \
         -location [list [to_microns $x] [to_microns $y]] \
         -buffer_name hold_endpoint_$index -net_name hold_endpoint_net_$index
-      incr count
     }
-    utl::report "endpoint hold pass $pass: $count delay cells"
     incr total $count
-    if {$count == 0} {
-      break
+    if {$parasitics eq "-global_routing"} {
+      global_route -end_incremental
     }
     if {$parasitics ne "none"} {
       estimate_parasitics $parasitics

@@ -160,12 +160,13 @@ proc repair_endpoint_hold {margin_ps passes {parasitics -placement}} {
     }
     # Each insertion updates the parasitics of its nets. On global-route
     # parasitics that is a maze route per cell, which took the global-route
-    # stage over 48 minutes without ending a pass (run r10). So the cells go
-    # in on placement estimates, and the router takes their nets in one
-    # incremental pass afterwards.
+    # stage over 48 minutes without ending a pass, and one incremental route
+    # of the new nets after a pass took over 21 minutes (run r10). So the
+    # first pass reads global-route slack, and the cells go in on placement
+    # estimates, which later passes read too. The stage routes again after.
     if {$parasitics eq "-global_routing"} {
       estimate_parasitics -placement
-      global_route -start_incremental
+      set parasitics -placement
     }
     foreach {pin cell} $todo {
       lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
@@ -177,9 +178,6 @@ proc repair_endpoint_hold {margin_ps passes {parasitics -placement}} {
         -buffer_name hold_endpoint_$index -net_name hold_endpoint_net_$index
     }
     incr total $count
-    if {$parasitics eq "-global_routing"} {
-      global_route -end_incremental
-    }
     if {$parasitics ne "none"} {
       estimate_parasitics $parasitics
     }

@@ -43,29 +43,31 @@ report_tns -max
 # ==============================================================================
 # Repair on global route parasitics
 # ==============================================================================
+# Setup is repaired after the tree and not here: on the full design,
+# repair_timing -setup on global-route parasitics had not finished its first
+# pass after 26 minutes (run r08), since each move reroutes its nets. Design
+# rules and hold are repaired here, hold by delay cells at the endpoints, so
+# that the router sees them. The repairs work on placement estimates once
+# the first slack is read, and the block is then routed again from scratch:
+# a full route takes about 6 minutes, while an incremental route of the
+# 2,000 nets that 1,006 delay cells changed had not ended after 21 minutes
+# (run r10).
 
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-
-# Setup is repaired after the tree and again on extracted parasitics after
-# detailed routing, not here: on the full design, repair_timing -setup on
-# global-route parasitics had not finished its first pass after 26 minutes
-# (run r08), since each move reroutes its nets. Hold is repaired here, at
-# the endpoints first, so that the router sees the delay cells.
-
-estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_endpoint_hold $hold_margin_ps 4 -global_routing
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_utilization \
   -allow_setup_violations
 set_dont_use [get_lib_cells $hold_delay_cells]
-
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
 check_placement -verbose
+
+global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file $congestion_report \
+  -critical_nets_percentage $critical_nets_pct \
+  -resistance_aware \
+  -verbose
 
 # ==============================================================================
 # Antennas

@@ -5,6 +5,8 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BACKEND_TCL  := flow/backend_settings.tcl
 VIEW_DIR     := $(BUILD)/views
+# Cores for signoff run; the flow stages use THREADS.
+SIGNOFF_CORES ?= 14
 
 .PHONY: cts route finish gds views signoff
 
@@ -77,7 +79,7 @@ views: $(foreach corner,ss tt ff,$(VIEW_DIR)/westerly_chest_$(corner).lib)
 
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final_targets.rpt
 	status=0; \
-	signoff run signoff/westerly_chest.toml || status=1; \
+	signoff run signoff/westerly_chest.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	python3 scripts/scan_shift_sim.py $(BUILD)/6_final.v $(BUILD)/scan_shift || status=1; \
 	python3 scripts/check_targets.py $(BUILD) || status=1; \
 	exit $$status

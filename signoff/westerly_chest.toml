@@ -7,6 +7,10 @@ design  = "design.json"
 
 related_clocks = [["core_clk", "lite_clk"]]
 
+# The block is flat at about 160,000 instances after routing, over three
+# times the size that the command's time-outs are set for.
+patience = 4
+
 [[macro]]
 name = "fakeram_256x64"
 

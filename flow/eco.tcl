@@ -66,8 +66,13 @@ utl::report [format "before ECO: setup %.1f ps, hold %.1f ps, router violations 
 # and the nets of the cells that changed lose their wires so that the router
 # takes them again.
 
+# A second router run on the routed block has not yet worked (run r09), so
+# the repair below is off: the stage extracts, reports and writes the
+# routed database unchanged, and a hold miss after routing stands as a miss.
+set repair_hold 0
+
 set changed 0
-if {$hold_before < 0} {
+if {$repair_hold && $hold_before < 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]

@@ -46,6 +46,10 @@ proc router_markers {report} {
   return $count
 }
 
+# Extraction drops the router's patches from the database, so the routed
+# database is written first, as it came. A repair below writes it again.
+write_stage
+
 extract
 set ::clock_tree_built 1
 read_constraints
@@ -138,9 +142,8 @@ if {$changed} {
     utl::error FLW 60 "some nets are not routed after the ECO"
   }
   check_antennas -report_file $run_dir/5_3_antennas.rpt
+  write_stage
 }
-
-write_stage
 
 # ==============================================================================
 # Figures

@@ -52,6 +52,11 @@ read_sdc $project_dir/flow/westerly_chest.sdc
 
 report_checks -path_delay max -scenes ss -group_path_count 5 -format end > $run_dir/6_final_setup.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -format end > $run_dir/6_final_hold.rpt
+# The worst path of each kind at each corner, in full.
+foreach corner {ss ff} {
+  report_checks -path_delay max -scenes $corner -fields {fanout cap slew} -digits 1 > $run_dir/6_final_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -fields {fanout cap slew} -digits 1 > $run_dir/6_final_hold_$corner.rpt
+}
 report_clock_skew -setup
 report_clock_skew -hold
 report_worst_slack -max

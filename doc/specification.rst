@@ -348,3 +348,16 @@ South-west corner      x 0 to 66, y 0 to 44            Register block and AXI4-L
 The notch has no rows, no signal or supply wiring and no pins, and the hand-off LEF leaves it free.
 Signals route on M1 to M7. The grid has M1 rails, M5 and M6 straps, and M8 and M9 straps, with the block's
 supply pins on M9.
+
+9. Change control
+=================
+
+The RTL is frozen at commit 18274b1 ("Give each correlator product term its own copy of the sample"), the
+RTL of the first whole pass through the back end (run r10). A later change to ``rtl/`` needs a reason
+from a report, a review finding or a failing test, and its commit message names that reason.
+
+One such reason stands open on the frozen RTL. After the clock tree of run r10, setup at SS still misses
+1.0 ns, and the worst endpoints named by the repair are registered partial products: the correlator's
+``partial`` and the solve stage's ``partial_low``. On the earlier tree of run r07, the lane's
+``tap_partial`` and ``rotation_partial`` were among them too. A further register stage in those
+products is the change that the reports call for. It is not made.

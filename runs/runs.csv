@@ -6,3 +6,6 @@ r03_retimed_placement,detailed placement,-0.092,-1.95,0.010,not recorded,not rou
 r06_placement_repair,detailed placement with setup repair,-0.051,-0.61,0.010,not recorded,not routed,26752
 r07_ci_placement,detailed placement with setup repair (clean checkout),-0.044,-0.63,0.010,not recorded,not routed,26751
 r07_first_tree,clock tree with repair (placement before repair),-0.071,-8.68,-0.071,not routed,not routed,28598
+r08_hold_trial,clock tree (r07 database) with endpoint hold cells,-0.071,-8.68,0.012,not routed,not routed,not recorded
+r08_global_route_trial,global route (r07 tree),-0.100,-17.39,-0.068,0,not routed,not recorded
+r09_routed_eco_trial,ECO on the 54k-cell trial netlist (stopped in the router),-0.484,-114.7,-0.097,not recorded,901396 part way (stopped),not recorded

@@ -13,27 +13,26 @@ Placed layout of run r07, from a clean checkout (standard cells light, macros da
 ## Targets and results
 
 The targets of the specification are given against the latest measured figures below. Figures come from
-the runs in `runs/`. The RTL of runs r03 and later is commit 41a1ac8, with the correlator's sample copies
-from r06 on; the flow is that of the commit named in each run.
+the runs in `runs/`. The RTL is frozen at commit 18274b1 (runs r06 and later); the flow is that of the
+commit named in each run. Run r10 is the first whole pass of the full design through the back end.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | -43.6 ps WNS, -0.63 ns TNS after placement and setup repair, estimated wires, ideal clocks; -71 ps after the first tree | r07 | not met |
-| AXI4-Lite clock | 500 MHz, synchronous with core_clk | timed with core_clk in the same run | r07 | not met (shares the figure above) |
-| Scan shift | 100 MHz | SDC mode `shift` in place, not yet timed on a routed database | r03 | open |
-| Hold | 8 ps uncertainty, SS and FF | +9.9 ps with ideal clocks; -71 ps after the first tree, on scan inputs of gated registers | r07 | not met |
-| Clock skew | within 80 ps | mean insertion of the two clocks 10.3 ps apart (630 ps SS); register spread not yet measured | r07 | open |
+| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | -23.2 ps WNS, -0.16 ns TNS after the tree and its repair; -46.8 ps, -4.16 ns on global-route parasitics | r10 | not met |
+| AXI4-Lite clock | 500 MHz, synchronous with core_clk | timed with core_clk in the same run | r10 | not met (shares the figure above) |
+| Scan shift | 100 MHz | SDC mode `shift` in place; judged only by a whole `signoff run` | r10 | open |
+| Hold | 8 ps uncertainty, SS and FF | +7.2 ps after the tree, +6.4 ps on global-route parasitics, after 10,239 and 1,100 endpoint delay cells | r10 | met so far |
+| Clock skew | within 80 ps | mean insertion 498 ps (core_clk) and 517 ps (lite_clk) at SS after the tree; register spread read from the final database only | r10 | open |
 | Port budgets | 400, 500, 550 and 900 ps | in the SDC; early sign-off passes sdc and constrained | r02 | constraints met, timing open |
-| SLVT share | at most 32% of cells | 5.2% of placed standard cells | r07 | met so far |
+| SLVT share | at most 32% of cells | 5.2% of placed standard cells after placement, plus 1,748 SLVT clock buffers | r07, r08 | met so far |
 | Starting utilisation | 53% | core sized at 53%; 52.9% of the L after placement | r07 | met |
-| Routing layers | signals M1 to M7, M8 and M9 power | flow set to M2 to M7; not routed yet | r03 | open |
+| Routing layers | signals M1 to M7, M8 and M9 power | global route on M2 to M7 with no overflow, 17.5% of resources used | r10 | open |
 | Static IR drop | within 2% per rail | not analysed | | open |
 | Output throughput, 30% ready drops | within 2% of min(LANES/4, 0.70) | 100.0% | bench `workload` | met |
 | Bit-exact estimates | against the reference model | all 12 testbench runs pass | bench | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; 27 of 30 and 15 of 20 in the first draw | `make ci` | met |
-| Placed cells | about 48,000 (an estimate) | 143,742 instances, 135,419 synthesised cells | r07 | missed |
+| Placed cells | about 48,000 (an estimate) | 143,742 instances after placement, 135,419 synthesised cells | r07 | missed |
 | Macro area | at least 7,700 um2 | 7,725 um2 | r02 | met |
-
 
 ## Use
 
@@ -71,25 +70,30 @@ OpenROAD-flow-scripts, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilo
 
 ## State
 
-The specification, reference model, full-size RTL, testbench and the flow through detailed placement are
-in place. `make ci` passes the function checks (lock, design, bench, coverage, mutants) and runs the flow
-through placement with its constraint, floorplan and early sign-off checks.
+The specification, reference model, full-size RTL, testbench and the flow from synthesis to GDS are in
+place. `make ci` passes the function checks (lock, design, bench, coverage, mutants) and runs the flow
+through placement with its constraint, floorplan and early sign-off checks. The RTL is frozen at commit
+18274b1 (see the specification, section 9). The block is not signed off.
 
 Closed:
 - The twelve bench runs pass bit-exact, including the sustained workload at 100.0% of the lane rate.
 - LANES is set from the first synthesis to 1 (run r01).
 - The L floorplan, macro and pin placement, power grid, scan replacement and eight stitched chains pass
   `scripts/check_floorplan.py`.
+- Clock trees for both clocks with the macros on register leaves and the two means balanced; hold is
+  repaired by delay cells at the endpoints, with no setup cost (r08, r10).
+- Global route of the full design with no overflow (r10).
 
 Open, each with its figure in `signoff/pending`:
-- Setup at SS misses 1.0 ns by 43.6 ps after placement and setup repair (r07, clean checkout), inside the
-  50 ps that the plan allows before routing. After the first full-size clock tree, setup misses by 71 ps
-  and hold by 71 ps on scan inputs of gated registers (r07).
-- Routing, GDS, power, IR drop, DRC and LVS have run only on an earlier, smaller netlist used to bring the
-  stages up (be01). No whole `signoff run` on the full design exists yet, so nothing is
-  signed off and no hand-off view is built.
+- Setup at SS misses 1.0 ns by 23 ps after the tree and by 47 ps on global-route parasitics (r10). The
+  worst paths end on registered partial products of the correlator and the solve stage, and on the r07
+  tree also of the lane multipliers. The RTL change that would close them, a further register stage, is
+  not made.
+- The routed ECO does not work yet: a second router run on a routed block reported 901,396 markers
+  part way through its first pass on the 54,000-cell trial netlist (r09). The ECO stage only reports.
+- Setup is not repaired on global-route parasitics, where one pass did not end in 26 minutes (r08).
 - The block has about three times the estimated 48,000 cells, because one lane's forty 12x16 products map
   to about 61,500 cells (r01).
+- DR-8 of the review: no placement regions are given, and the lane spreads over most of the L (r03).
 - `make ci` took 55 minutes on a clean checkout of the build machine, against an aim of 20, most of it in
   synthesis and timing-driven global placement of the 135,000-cell netlist.
-- RTL freeze is not declared yet.

@@ -2,6 +2,8 @@
 # layout_picture.py : render a placed or routed DEF to PNG
 # =============================================================================
 # Run as: klayout -zz -r scripts/layout_picture.py -rd def_file=X.def -rd png=X.png
+# With -rd wires=1 the signal wires on M2 to M7 are drawn, one colour a layer,
+# over faint cells, and the supply straps are left out.
 
 import glob
 import os
@@ -57,6 +59,22 @@ for name in ("M4.PIN", "M5.PIN", "macros", "M9", "cells", "die"):
             node.fill_color, node.frame_color = colours[name]
             node.dither_pattern = {"M9": 12, "die": 1}.get(name, 0)
             node.transparent = name == "M9"
+            view.insert_layer(view.end_layers(), node)
+# Signal wires of a routed DEF
+if globals().get("wires", "0") == "1":  # noqa: F821
+    wire_colours = {"M2": 0xa0cbe8, "M3": 0xffbe7d, "M4": 0x8cd17d, "M5": 0xff9d9a,
+                    "M6": 0x86bcb6, "M7": 0xd4a6c8}
+    for li in layout.layer_indexes():
+        info = layout.get_info(li)
+        base, _, purpose = info.name.partition(".")
+        print("layer %s" % info.name)
+        if base in wire_colours and purpose in ("", "NET"):
+            node = pya.LayerPropertiesNode()
+            node.source = "%d/%d@1" % (info.layer, info.datatype)
+            node.fill_color = node.frame_color = wire_colours[base]
+            node.dither_pattern = 0
+            node.width = 0
+            node.transparent = True
             view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()

@@ -6,9 +6,11 @@ L-shaped outline. It finds the two Doppler clusters from the TRS, solves a two-c
 the DMRS symbols, and sends Wiener-interpolated, re-rotated estimates for up to 69 PRBs and four antennas to
 the equalizer. The block is **not signed off**: the figures below come from the runs named in the table.
 
-![Placed layout: the L outline, the seven bank macros on the south edge, the TRS pair against the notch](doc/layout_placed.png)
+![Routed layout of run r10: signal wires on M2 to M7 over the L, the seven bank macros on the south edge, the TRS pair against the notch](doc/layout_routed.png)
 
-Placed layout of run r07, from a clean checkout (standard cells light, macros dark, pins at the edges).
+Routed layout of run r10 (`scripts/layout_picture.py` with `wires=1` on `6_final.def`): signal wires on M2
+to M7, one colour a layer, macros dark, the notch empty. The placed layout of run r07 is in
+`doc/layout_placed.png`.
 
 ## Targets and results
 

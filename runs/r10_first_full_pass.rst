@@ -72,3 +72,94 @@ routes the block again from scratch, which takes six minutes.
 No layer overflows, and the block uses 17.5% of its routing resources. Setup reads 18 ps worse on
 global-route parasitics than on placement estimates after the tree, and another 5 ps worse after the
 hold cells and the second route.
+
+3. Detailed route (flow of commit 39ba21f)
+==========================================
+
+Twelve threads, 50 minutes, 22.3 GB at its peak. The markers after each pass fell 30,415, 3,752, 2,006,
+206, 114, 48, 43, 1, 1 and 0.
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 08:26:52, elapsed time = 00:49:59, memory = 19882.28 (MB), peak = 22343.25 (MB)
+   Total wire length = 781067 um.
+   Total number of vias = 1451667.
+   [INFO ANT-0001] Found 0 pin violations.
+   router violations: 0
+
+4. Extracted timing, fill and GDS (flow of commit d6be154)
+==========================================================
+
+The ECO stage extracted the routed block and reported only (its repair is off, r09). The final stage
+placed fill, wrote the database, DEF, netlist and SPEF, and timed the block on its own extraction.
+
+.. code-block:: text
+
+   before ECO: setup -24.2 ps, hold -3.7 ps, router violations 0
+   worst slack max -24.24
+   worst slack min -3.71
+   tns max -134.69
+   tns min -3.79
+
+Setup on extracted parasitics is 23 ps better than on global-route parasitics, and only the correlator's
+partial products still miss:
+
+.. code-block:: text
+
+   u_trs_correlator.partial[1][119]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1394.41 1418.66  -24.24 (VIOLATED)
+   u_trs_correlator.partial[0][47]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1397.87 1420.05  -22.18 (VIOLATED)
+   u_trs_correlator.partial[0][118]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1391.24 1411.34  -20.10 (VIOLATED)
+   u_trs_correlator.partial[0][46]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1389.56 1409.22  -19.66 (VIOLATED)
+   u_trs_correlator.partial[1][46]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1389.27 1399.64  -10.37 (VIOLATED)
+
+The worst of them at SS starts at a kept sample copy and runs through 29 cells after the register, 26 of
+them SLVT, two of those the placement buffers that fan the sample out:
+
+.. code-block:: text
+
+   Startpoint: u_trs_correlator.sample[0][123]$_DFF_P_
+   Endpoint: u_trs_correlator.partial[1][119]$_DFF_P_
+                         474.3  474.3   clock network delay (propagated)
+        8   14.3   31.7   28.3  571.8 ^ place18356/Y (BUFx6f_ASAP7_75t_SL)
+       18   24.6   30.7   25.5  597.3 ^ place18347/Y (BUFx12f_ASAP7_75t_SL)
+        2    2.2   22.2   27.8 1311.4 v _180424_/Y (AO21x1_ASAP7_75t_SL)
+        3    2.6   19.0   32.0 1343.4 v _180425_/Y (MAJx2_ASAP7_75t_SL)
+
+Hold misses on four endpoints, by at most 3.7 ps:
+
+.. code-block:: text
+
+   Startpoint: scan_in[4] (input port clocked by core_clk)
+   Endpoint: u_solve_stage.in_symbol[1]$_DFF_P_   (corner ss)
+        1   19.2   98.2   38.5  472.7 v input21751/Y (BUFx2_ASAP7_75t_L)
+                  151.3   38.4  511.1 v u_solve_stage.in_symbol[1]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                                 -3.7   slack (VIOLATED)
+   u_output_lanes.g_lane[0].u_lane.pilot[241]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  330.07  326.76   -3.31 (VIOLATED)   (ff)
+   u_solve_stage.high_sum_im[18]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  297.89  297.56   -0.34 (VIOLATED)
+   u_output_lanes.g_lane[0].u_lane.pilot[230]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  332.36  332.22   -0.14 (VIOLATED)
+
+The scan input's port buffer drives 151 ps of slew over a long wire to its first flop. These are the cells
+that a working routed ECO would take.
+
+Register clock arrivals, from ``6_final_targets.rpt``:
+
+.. code-block:: text
+
+   clock core_clk corner ss pins  16685 min_ps   407.9 mean_ps   463.5 max_ps   499.0
+   clock lite_clk corner ss pins    111 min_ps   509.8 mean_ps   512.5 max_ps   515.3
+   clock core_clk corner ff pins  16685 min_ps   248.6 mean_ps   288.5 max_ps   314.7
+   clock lite_clk corner ff pins    111 min_ps   300.4 mean_ps   303.3 max_ps   307.1
+
+The core_clk registers spread over 91 ps at SS, against the 80 ps target, and the two means, 10 ps apart
+when the tree stage balanced them, end 49 ps apart after the repairs.
+
+The GDS was streamed with the fakeram macros as empty cells, as the kit ships no layout for them:
+
+.. code-block:: text
+
+   [WARNING] LEF Cell 'fakeram_256x64' ignored. Matches GDS_ALLOW_EMPTY.
+   [WARNING] LEF Cell 'fakeram_256x128' ignored. Matches GDS_ALLOW_EMPTY.
+   [INFO] No orphan cells in the final layout
+
+The full worst paths at SS and FF are in ``runs/r10_paths.txt``, copied from the final stage's
+``6_final_setup_ss.rpt``, ``6_final_setup_ff.rpt``, ``6_final_hold_ss.rpt`` and ``6_final_hold_ff.rpt``.

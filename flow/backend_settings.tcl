@@ -169,7 +169,9 @@ proc repair_endpoint_hold {margin_ps passes {parasitics -placement}} {
       set parasitics -placement
     }
     foreach {pin cell} $todo {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      # At the pin itself: a macro's origin lies tens of microns from its pins,
+      # and cells put there in run r10 drove 25 fF of wire, over the limit.
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       # Names stay unique across stages: a later stage skips those in use.
       while {[$::block findInst hold_endpoint_[incr ::endpoint_hold_cells]] ne "NULL"} {}
       set index $::endpoint_hold_cells

@@ -163,3 +163,77 @@ The GDS was streamed with the fakeram macros as empty cells, as the kit ships no
 
 The full worst paths at SS and FF are in ``runs/r10_paths.txt``, copied from the final stage's
 ``6_final_setup_ss.rpt``, ``6_final_setup_ff.rpt``, ``6_final_hold_ss.rpt`` and ``6_final_hold_ff.rpt``.
+
+5. Sign-off and the project's own scripts
+=========================================
+
+``make signoff`` then ran ``signoff run signoff/westerly_chest.toml --record -j 14`` on the final
+database and GDS, both modes, SS, TT and FF. The check lines below are the command's own (times in
+seconds from the run's start). Every check that had a pending row and passed also failed with
+``fail pending/*: nothing fails under the pending row ... remove the row``, since the list still held
+rows from before the routed database existed. The list was brought to this run's misses at the next
+commit; the run was not repeated with it.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  size         2 of 3 items passed, 80 s          (pending row only)
+   PASS  design       14 of 14 items passed, 85 s
+   PASS  bench        16 of 16 items passed, 99 s
+   FAIL  structure    7 of 8 items passed, 144 s         (pending row only)
+   FAIL  antenna      0 of 1 items passed, 152 s         (pending row only; the kit has no antenna rules)
+   PASS  coverage     3 of 3 items passed, 184 s
+   PASS  mutants      2 of 2 items passed, 323 s
+   FAIL  crossings    4 of 5 items passed, 363 s         (pending row only)
+   FAIL  equiv        6 of 7 items passed, 401 s         (pending row only)
+   FAIL  gatesim      24 of 25 items passed, 705 s       (pending row only)
+   FAIL  grid         7 of 8 items passed, 1313 s        (pending row only)
+   FAIL  lvs          7 of 8 items passed, 1690 s        (pending row only; no LVS deck for the kit, wires traced to pins)
+   FAIL  placement    4 of 5 items passed, 1789 s        (pending row only)
+   FAIL  drc          3 of 4 items passed, 1837 s        (pending row only; 131 of 651 windows)
+   FAIL  rtl          7 of 8 items passed, 1854 s        (pending row only; 19 of 51,697 points on random cycles)
+   FAIL  macros       11 of 12 items passed, 2022 s      (pending row only)
+   OPEN  electrical   5 of 13 items passed, 2169 s
+   FAIL  parasitics   3 of 4 items passed, 2175 s        (pending row only)
+   OPEN  slack        31 of 36 items passed, 2181 s
+   FAIL  corners      11 of 12 items passed, 2181 s      (pending row only)
+   FAIL  power        4 of 5 items passed, 2282 s        (pending row only)
+   PASS  exceptions   3 of 3 items passed, 3148 s
+   PASS  constrained  19 of 19 items passed, 3149 s
+   FAIL  clocks       16 of 17 items passed, 3149 s      (pending row only)
+   PASS  sdc          21 of 21 items passed, 3150 s
+   FAIL  ir           2 of 3 items passed, 3668 s        (pending row only; VDD 1.26%, VSS 1.30%)
+
+The two real misses:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.024241 ns (at least 0), u_trs_correlator.sample[0][123]$_DFF_P_/QN to u_trs_correlator.partial[1][119]$_DFF_P_/D; 12 of 34664 endpoints miss, by 0.1347 ns in all
+   fail hold/func/SS: -0.001616 ns (at least 0), scan_in[4] to u_solve_stage.in_symbol[1]$_DFF_P_/SI; 1 of 34662 endpoints miss, by 0.001616 ns in all
+   fail hold/func/FF: -0.00331 ns (at least 0), u_output_lanes.u_window.window[241]$_DFF_P_/QN to u_output_lanes.g_lane[0].u_lane.pilot[241]$_DFF_P_/D; 3 of 34662 endpoints miss, by 0.003787 ns in all
+   fail slew/func/SS: 89 pins over; worst hold_endpoint_95035960/Y 0.4775 ns (at most 0.32), hold_endpoint_129425804/Y 0.4735 ns (at most 0.32)
+   fail capacitance/func/SS: 3 pins over; worst hold_endpoint_95035960/Y 25.33 fF (at most 23.04), hold_endpoint_129425804/Y 24.95 fF (at most 23.04)
+
+The shift mode has the same hold misses and no setup miss. ``hold_endpoint_95035960`` is an HB3 delay
+cell in front of a data input of the TRS macro ``u_trs_correlator.store_a.ram``: the endpoint procedure
+placed it at the macro's origin, and it drove the wire from there to the pin. Commit 8bd9c7c places
+these cells at the pin.
+
+The project's scripts on the same database (run beside the command, with the same inputs that
+``make signoff`` gives them):
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 8 chains, 16794 scan flops, 2448 cycles
+   FAIL skew core_clk ss         91.1 ps over 16685 registers, insertion 407.9 to 499.0 ps, mean 463.5 ps
+   PASS skew lite_clk ss         5.5 ps over 111 registers, insertion 509.8 to 515.3 ps, mean 512.5 ps
+   FAIL skew both ss             107.4 ps across core_clk and lite_clk, limit 80 ps
+   PASS skew core_clk ff         66.1 ps over 16685 registers, insertion 248.6 to 314.7 ps, mean 288.5 ps
+   PASS skew both ff             66.1 ps across core_clk and lite_clk, limit 80 ps
+   PASS SLVT share               11339 of 153704 cells, 7.4%, limit 32%
+   INFO placed cells             153704 against the planned 48000 (+220.2%)
+   PASS L core utilisation       56.7% of 50144 um2 (cells, taps and macros), repair limit 80%
+   INFO signal wire              M2 221411 um, M3 315536 um, M4 165735 um, M5 41592 um, M6 73674 um, M7 27020 um
+   PASS signal layers            0 signal nets above M7 []
+   PASS supply layers            supply straps on M1, M2, M3, M5, M6, M7, M8, M9, missing []
+   TARGETS FAIL: 2 failed

@@ -9,3 +9,4 @@ r07_first_tree,clock tree with repair (placement before repair),-0.071,-8.68,-0.
 r08_hold_trial,clock tree (r07 database) with endpoint hold cells,-0.071,-8.68,0.012,not routed,not routed,not recorded
 r08_global_route_trial,global route (r07 tree),-0.100,-17.39,-0.068,0,not routed,not recorded
 r09_routed_eco_trial,ECO on the 54k-cell trial netlist (stopped in the router),-0.484,-114.7,-0.097,not recorded,901396 part way (stopped),not recorded
+r10_first_full_pass,GDS and a whole signoff run (SIGNOFF FAIL),-0.024,-0.135,-0.0033,0,0 router markers; signoff drc passes,28434

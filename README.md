@@ -15,25 +15,28 @@ to M7, one colour a layer, macros dark, the notch empty. The placed layout of ru
 ## Targets and results
 
 The targets of the specification are given against the latest measured figures below. Figures come from
-the runs in `runs/`. The RTL is frozen at commit 18274b1 (runs r06 and later); the flow is that of the
-commit named in each run. Run r10 is the first whole pass of the full design through the back end.
+the runs in `runs/`. The RTL is frozen at commit 18274b1. Run r10 is the first whole pass of the full
+design: `make signoff` from synthesis to GDS and a whole `signoff run`, with the back-end stages of
+commits f23dfa9 to 0b2198a (the run record names the commit of each stage). Sign-off figures below are
+from that `signoff run`; the project's own figures from `scripts/check_targets.py` on the same database.
+Commit 8bd9c7c, which moves the endpoint delay cells to their pins, came after the run and is not yet run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | -23.2 ps WNS, -0.16 ns TNS after the tree and its repair; -46.8 ps, -4.16 ns on global-route parasitics | r10 | not met |
-| AXI4-Lite clock | 500 MHz, synchronous with core_clk | timed with core_clk in the same run | r10 | not met (shares the figure above) |
-| Scan shift | 100 MHz | SDC mode `shift` in place; judged only by a whole `signoff run` | r10 | open |
-| Hold | 8 ps uncertainty, SS and FF | +7.2 ps after the tree, +6.4 ps on global-route parasitics, after 10,239 and 1,100 endpoint delay cells | r10 | met so far |
-| Clock skew | within 80 ps | mean insertion 498 ps (core_clk) and 517 ps (lite_clk) at SS after the tree; register spread read from the final database only | r10 | open |
-| Port budgets | 400, 500, 550 and 900 ps | in the SDC; early sign-off passes sdc and constrained | r02 | constraints met, timing open |
-| SLVT share | at most 32% of cells | 5.2% of placed standard cells after placement, plus 1,748 SLVT clock buffers | r07, r08 | met so far |
-| Starting utilisation | 53% | core sized at 53%; 52.9% of the L after placement | r07 | met |
-| Routing layers | signals M1 to M7, M8 and M9 power | global route on M2 to M7 with no overflow, 17.5% of resources used | r10 | open |
-| Static IR drop | within 2% per rail | not analysed | | open |
+| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | -24.2 ps WNS, 12 of 34,664 endpoints miss, -0.135 ns TNS, all on the correlator's partial products (sign-off, func, SS) | r10 | not met |
+| AXI4-Lite clock | 500 MHz, synchronous with core_clk | its own paths have over 550 ps of slack at SS; the block's figure is the one above | r10 | not met (shares the figure above) |
+| Scan shift | 100 MHz | shift mode setup met at SS; hold misses as in func (below) | r10 | not met |
+| Hold | 8 ps uncertainty, SS and FF | -1.6 ps at SS (1 endpoint, scan_in[4] to a scan input), -3.3 ps at FF (3 endpoints, -3.8 ps in all) | r10 | not met |
+| Clock skew | within 80 ps | core_clk registers spread 91.1 ps at SS and 66.1 ps at FF; 107.4 ps across both clocks at SS | r10 | not met |
+| Port budgets | 400, 500, 550 and 900 ps | sign-off passes sdc, constrained and exceptions | r10 | constraints met, timing as above |
+| SLVT share | at most 32% of cells | 7.4% (11,339 of 153,704 cells) | r10 | met |
+| Starting utilisation | 53% | core sized at 53%; 56.7% of the L core after routing | r10 | met |
+| Routing layers | signals M1 to M7, M8 and M9 power | no signal net above M7; supply straps on M1 to M3 and M5 to M9; router left no marker | r10 | met (own check) |
+| Static IR drop | within 2% per rail | see the sign-off run's ir check | r10 | open |
 | Output throughput, 30% ready drops | within 2% of min(LANES/4, 0.70) | 100.0% | bench `workload` | met |
-| Bit-exact estimates | against the reference model | all 12 testbench runs pass | bench | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; 27 of 30 and 15 of 20 in the first draw | `make ci` | met |
-| Placed cells | about 48,000 (an estimate) | 143,742 instances after placement, 135,419 synthesised cells | r07 | missed |
+| Bit-exact estimates | against the reference model | all 12 testbench runs pass on the RTL and on the final netlist (sign-off bench and gatesim) | r10 | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | sign-off coverage and mutants pass; the draw leaves 9 survivors, listed in the run record | r10 | met |
+| Placed cells | about 48,000 (an estimate) | 153,704 after routing, fill and taps left out | r10 | missed |
 | Macro area | at least 7,700 um2 | 7,725 um2 | r02 | met |
 
 ## Use
@@ -75,27 +78,35 @@ OpenROAD-flow-scripts, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilo
 The specification, reference model, full-size RTL, testbench and the flow from synthesis to GDS are in
 place. `make ci` passes the function checks (lock, design, bench, coverage, mutants) and runs the flow
 through placement with its constraint, floorplan and early sign-off checks. The RTL is frozen at commit
-18274b1 (see the specification, section 9). The block is not signed off.
+18274b1 (see the specification, section 9). The block is not signed off: the whole `signoff run` of r10
+ended in SIGNOFF FAIL.
 
 Closed:
-- The twelve bench runs pass bit-exact, including the sustained workload at 100.0% of the lane rate.
-- LANES is set from the first synthesis to 1 (run r01).
-- The L floorplan, macro and pin placement, power grid, scan replacement and eight stitched chains pass
-  `scripts/check_floorplan.py`.
-- Clock trees for both clocks with the macros on register leaves and the two means balanced; hold is
-  repaired by delay cells at the endpoints, with no setup cost (r08, r10).
-- Global route of the full design with no overflow (r10).
+- The twelve bench runs pass bit-exact on the RTL and, in sign-off's gatesim, on the final netlist.
+- First whole pass (r10): `make signoff` built the block from synthesis to GDS (153,704 cells, the router
+  left no marker) and ran `signoff run` in both modes at SS, TT and FF, and the project's own scripts.
+- In that run sign-off passed size, design, bench, structure, antenna, coverage, mutants, crossings,
+  equiv, rtl, gatesim, grid, lvs, placement, drc, macros, parasitics, corners, power, clocks, sdc,
+  constrained, exceptions and ir (static drop 1.26% on VDD and 1.30% on VSS against 2%).
+- The scan shift simulation of the final netlist passes through all eight chains (16,794 scan flops).
+- Clock trees for both clocks with the macros on register leaves; hold repaired by delay cells at the
+  endpoints, with no setup cost (r08, r10).
 
 Open, each with its figure in `signoff/pending`:
-- Setup at SS misses 1.0 ns by 23 ps after the tree and by 47 ps on global-route parasitics (r10). The
-  worst paths end on registered partial products of the correlator and the solve stage, and on the r07
-  tree also of the lane multipliers. The RTL change that would close them, a further register stage, is
-  not made.
-- The routed ECO does not work yet: a second router run on a routed block reported 901,396 markers
-  part way through its first pass on the 54,000-cell trial netlist (r09). The ECO stage only reports.
-- Setup is not repaired on global-route parasitics, where one pass did not end in 26 minutes (r08).
+- Setup at SS misses 1.0 ns by 24.2 ps on 12 endpoints, all registered partial products of the TRS
+  correlator. The RTL change that would close them, a further register stage, is not made.
+- Hold misses by 1.6 ps at SS and 3.3 ps at FF on four endpoints. The routed ECO that would take them does
+  not work yet: a second router run on a routed block reported 901,396 markers part way through its first
+  pass on the 54,000-cell trial netlist (r09). The ECO stage only reports.
+- 89 slew and 3 capacitance misses at SS, the worst on endpoint delay cells placed at a macro's origin.
+  Commit 8bd9c7c places them at the pin; not yet run.
+- Register clock skew is 91.1 ps at SS against 80 ps (107.4 ps across both clocks).
+- Sign-off's checks of the run failed also on the pending rows of checks that passed in it; those rows
+  are removed at the commit after the run, and the run was not repeated with the new list.
 - The block has about three times the estimated 48,000 cells, because one lane's forty 12x16 products map
   to about 61,500 cells (r01).
+- The mutant draw of the run left 9 survivors (3 over all modules, 6 in control logic), within the bars;
+  none has a better test yet.
 - DR-8 of the review: no placement regions are given, and the lane spreads over most of the L (r03).
 - `make ci` took 55 minutes on a clean checkout of the build machine, against an aim of 20, most of it in
   synthesis and timing-driven global placement of the 135,000-cell netlist.

@@ -203,6 +203,16 @@ commit; the run was not repeated with it.
    FAIL  clocks       16 of 17 items passed, 3149 s      (pending row only)
    PASS  sdc          21 of 21 items passed, 3150 s
    FAIL  ir           2 of 3 items passed, 3668 s        (pending row only; VDD 1.26%, VSS 1.30%)
+   FAIL  routing      6 of 7 items passed, 4820 s        (pending row only)
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   FAIL  goals        3 of 4 items passed, 0 s           (pending row only)
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s           (pending row only; 15 figures written to runs/signoff.csv)
+   SIGNOFF FAIL westerly_chest (not signed off): 8 passed; failed: gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks, goals, record; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The run took 80 minutes. Its figures, written by ``--record`` to ``runs/signoff.csv``, include
+power_mw = 66.9056 (the bench workload at the signed-off period), cell_area_um2 = 20537.3,
+core_area_um2 = 61127.2 and wire_length_um = 781068.
 
 The two real misses:
 

@@ -31,8 +31,8 @@ Commit 8bd9c7c, which moves the endpoint delay cells to their pins, came after t
 | Port budgets | 400, 500, 550 and 900 ps | sign-off passes sdc, constrained and exceptions | r10 | constraints met, timing as above |
 | SLVT share | at most 32% of cells | 7.4% (11,339 of 153,704 cells) | r10 | met |
 | Starting utilisation | 53% | core sized at 53%; 56.7% of the L core after routing | r10 | met |
-| Routing layers | signals M1 to M7, M8 and M9 power | no signal net above M7; supply straps on M1 to M3 and M5 to M9; router left no marker | r10 | met (own check) |
-| Static IR drop | within 2% per rail | see the sign-off run's ir check | r10 | open |
+| Routing layers | signals M1 to M7, M8 and M9 power | no signal net above M7; supply straps on M1 to M3 and M5 to M9; sign-off routing passes (no marker, open or short) | r10 | met |
+| Static IR drop | within 2% per rail | 1.26% on VDD and 1.30% on VSS at 66.9 mW (sign-off ir and power, bench workload) | r10 | met |
 | Output throughput, 30% ready drops | within 2% of min(LANES/4, 0.70) | 100.0% | bench `workload` | met |
 | Bit-exact estimates | against the reference model | all 12 testbench runs pass on the RTL and on the final netlist (sign-off bench and gatesim) | r10 | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | sign-off coverage and mutants pass; the draw leaves 9 survivors, listed in the run record | r10 | met |
@@ -87,7 +87,8 @@ Closed:
   left no marker) and ran `signoff run` in both modes at SS, TT and FF, and the project's own scripts.
 - In that run sign-off passed size, design, bench, structure, antenna, coverage, mutants, crossings,
   equiv, rtl, gatesim, grid, lvs, placement, drc, macros, parasitics, corners, power, clocks, sdc,
-  constrained, exceptions and ir (static drop 1.26% on VDD and 1.30% on VSS against 2%).
+  constrained, exceptions, ir (static drop 1.26% on VDD and 1.30% on VSS against 2%), routing and goals.
+  Its figures are in `runs/signoff.csv`, written by the run's `--record`.
 - The scan shift simulation of the final netlist passes through all eight chains (16,794 scan flops).
 - Clock trees for both clocks with the macros on register leaves; hold repaired by delay cells at the
   endpoints, with no setup cost (r08, r10).

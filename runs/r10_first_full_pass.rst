@@ -247,3 +247,17 @@ The project's scripts on the same database (run beside the command, with the sam
    PASS signal layers            0 signal nets above M7 []
    PASS supply layers            supply straps on M1, M2, M3, M5, M6, M7, M8, M9, missing []
    TARGETS FAIL: 2 failed
+
+The mutant draw of the run (sign-off mutants, passed) left these survivors, none with a better test yet:
+
+.. code-block:: text
+
+   survivor 0 (all): rtl/wc_doppler_solver.sv:660: u_doppler_solver.last_index[0] stuck at 1 in 'loop_i == last_index', in the logic of u_doppler_solver.loop_i (Yosys's $eq, pin B, bit 0 of 2)
+   survivor 10 (all): rtl/wc_estimate_banks.sv:31: u_estimate_banks.request_read stuck at 1
+   survivor 26 (all): rtl/wc_slot_control.sv:171: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_slot_control.solve_buffer
+   survivor 93 (control): rtl/wc_doppler_solver.sv:510: '!burst_done' stuck at 1, in the logic of u_doppler_solver.grid_start
+   survivor 94 (control): rtl/wc_axil_port.sv:118: u_axil_port.write_held stuck at 0 in '!write_held', in the logic of u_axil_port.write_ready
+   survivor 100 (control): rtl/wc_solver_peak.sv:193: bit 0 of a constant inverted in 'best2 > 32'sd0', in the logic of u_doppler_solver.peak.grid_two
+   survivor 102 (control): rtl/wc_slot_control.sv:165: u_output_lanes.out_active stuck at 0 in 'start_now | running | out_active', in the logic of u_regs.out_active
+   survivor 103 (control): rtl/wc_lane.sv:64: u_output_lanes.u_sequencer.group_issue inverted as the condition of 'issue_last <= group_last & (LANE_INDEX == LANES - 1);', in the logic of u_output_lanes.g_lane[0].u_lane.issue_last
+   survivor 105 (control): rtl/wc_solve_stage.sv:143: u_solve_stage.step[6] inverted as the condition of 'if (step[6]) begin', in the logic of u_solve_stage.tail_clear

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 96000                    # twice the planned 48,000 placed cells
+cells = 270000                   # twice the 135,000 synthesised cells planned at one lane
 
 # ------------------------------------------------------------------------------
 # Limits
@@ -99,3 +99,7 @@ max    = 102.0
 [[goal]]
 figure = "macro_area_um2"        # two 256x128 and seven 256x64 macros
 min    = 7700.0
+
+[[goal]]
+figure = "die_area_um2"          # outline at 53% utilisation of the frozen RTL, 63,326 um2
+max    = 63400.0

@@ -88,12 +88,12 @@ The burst state is decided at the first beat of each TRS symbol (slot n, symbol 
 gives. sA and lA are the slot and symbol of A.
 
 ==========  ======================================================  ===========================================
-State       Accepted as the next symbol when                         Action
+State       Accepted as the next symbol when                        Action
 ==========  ======================================================  ===========================================
 EMPTY       always                                                  store as A
-HAVE_A      n = sA and l = lA + 4                                    store as B, R4 += conj(A) * B
-HAVE_B      n = (sA + 1) mod 20 and l = lA                           R14 += conj(A) * C, R10 += conj(B) * C
-HAVE_C      n = (sA + 1) mod 20 and l = lA + 4                       R18 += conj(A) * D, R14 += conj(B) * D,
+HAVE_A      n = sA and l = lA + 4                                   store as B, R4 += conj(A) * B
+HAVE_B      n = (sA + 1) mod 20 and l = lA                          R14 += conj(A) * C, R10 += conj(B) * C
+HAVE_C      n = (sA + 1) mod 20 and l = lA + 4                      R18 += conj(A) * D, R14 += conj(B) * D,
                                                                     burst complete at the end of D
 ==========  ======================================================  ===========================================
 
@@ -252,22 +252,96 @@ The solver has one multiply-accumulate pipeline. The grid search evaluates 64 po
 passes (one for g1, one for g2) in about 1,060 cycles. The pseudoinverse, phasor table and set choice take
 421 to 851 cycles. The bound of 4,000 cycles from the request holds with a grid search in front.
 
-4.5 Number of lanes
--------------------
+4.5 Cell count and outline
+--------------------------
 
-A lane forms 40 real 12x16 products a cycle. The first synthesis (yosys with the SS LVT library) mapped one
-such product to about 790 cells, so one lane with its tap window, sequencer and FIFO came to about 49,600
-cells and two lanes to about 92,300. The whole block synthesised to 86,500 cells at LANES = 1 and 128,700 at
-LANES = 2. LANES = 1 gives the placed count nearest the 48,000-cell estimate, so it is the chosen value. Its
-output rate of a quarter beat a cycle keeps a 69-PRB slot well inside the 0.5 ms slot time.
+A lane forms 40 real 12x16 products a cycle: the eight complex multiply-accumulates of the four Wiener taps
+of both clusters, and the two complex rotations. LANES = 1 is the chosen value. It is the lowest value of
+the parameter, and its output rate of a quarter beat a cycle keeps a 69-PRB slot well inside the 0.5 ms
+slot time (section 2.1).
 
-4.6 Outline
------------
+The cell count is derived from run r11, the flow's synthesis (``make synth``) of the current RTL at
+LANES = 1. Registers, clock gates and macros keep their unit's name in the flat netlist, and each unnamed
+cell is counted with the nearest named cell in its fan-out (``scripts/unit_positions.py``). The counts by
+unit are given in the table below.
 
-The core area of the L is the cell and macro area over the starting utilisation of 0.53, with scan flops
-mapped and macro-input hold buffers counted. The bounding box is that area over 0.82, in the ratio 3:2.
-The notch at the north-east corner takes 40% of the width and 45% of the height. The first synthesis fixes
-the figures in section 8.
+==============================================  ==========  ==========
+Unit                                            Cells       Flip-flops
+==============================================  ==========  ==========
+Lane products, 40 at 1,263 cells                50,503      1,600
+Lane operand copies, sums and narrowing         18,799      1,993
+Tap window and position taps                    8,612       1,411
+Output FIFO and port registers                  3,829       1,220
+Beat sequencer                                  479         94
+TRS correlator                                  20,740      2,073
+Register block and AXI4-Lite port               10,379      3,497
+Doppler solver                                  10,004      1,623
+Solve stage and bank control                    8,843       893
+Slot buffers and slot control                   2,947       2,048
+Pilot input                                     1,275       589
+Resets and tied outputs                         31          11
+Synthesised block, r11                          136,441     17,052
+==============================================  ==========  ==========
+
+A product takes 1,263 cells, which cover its two registered 12x8 halves (40 flip-flops), their partial
+product arrays and the buffers that fan its operands out. One lane comes to 69,302 cells, and the output
+lanes with their shared window, sequencer and FIFO to 82,222 cells, 60% of the block.
+
+Run r10 synthesised the frozen RTL to 134,926 cells. Since then each 16x16 product of the TRS correlator is
+formed from four 16x4 nibble products, which its pair stage adds, so the multiply is split over two
+existing cycles and the latency at the ports is unchanged. The correlator grew by 256 flip-flops and 1,883
+cells (20,740 against 18,857). The other units moved by less than 1,000 cells, which is the mapper's
+variation on unchanged RTL.
+
+The back end adds cells to the synthesised netlist. Run r10 counted them on its final database by the
+names that each tool gives to the cells it inserts, as the table below gives.
+
+==============================================  ==========
+Step                                            Cells
+==============================================  ==========
+Synthesised block, r10                          134,926
+Synthesis buffers removed in placement          -7,465
+Buffers of timing-driven placement              +9,956
+Port buffers                                    +391
+Repair buffers and clones after placement       +2,705
+Clock tree buffers                              +1,852
+Endpoint hold delay cells                       +11,339
+Placed block after routing, r10                 153,704
+==============================================  ==========
+
+Scan replacement maps each flip-flop to a scan flip-flop, so it adds area but no cells. Tap and end cells
+(5,891 in r10) and fill are not counted. The hold cells vary most between runs: the tree stage inserted
+184 of them on the tree of run r07 and 10,239 in r10.
+
+The plan is therefore 135,000 synthesised and 154,000 placed cells at LANES = 1, and r11 lies 1.1% above
+the synthesised figure. The final database may hold at most 5% more placed cells than the plan (161,700),
+which ``scripts/check_targets.py`` checks.
+
+The outline was sized once, from the r10 synthesis of the frozen RTL at the starting utilisation of 53%,
+and is fixed. The area to place counts the flip-flops as scan flip-flops and five BUFx2 hold buffers on
+each of the 794 macro inputs. The core box has the L's area over 0.82, since the notch at the north-east
+corner takes 40% of the width and 45% of the height. Its sides are in the ratio 3:2, rounded up to the site
+and row grid, and the notch is rounded down to it. The figures are given in the table below.
+
+==============================================  ======================================
+Item                                            Value
+==============================================  ======================================
+Standard cells, r10 synthesis                   17,303 um2
+Growth to scan flip-flops                       1,224 um2
+Macro-input hold buffers                        289 um2
+Macros                                          7,725 um2
+Area to place                                   26,541 um2
+L core at 53%                                   50,078 um2
+Core box                                        302.670 um x 201.960 um (61,127 um2)
+Notch                                           121.068 um x 90.720 um
+L core as built                                 50,144 um2
+Core margin                                     2.16 um
+Die                                             306.990 um x 206.280 um (63,326 um2)
+==============================================  ======================================
+
+The die area must stay at or below 63,400 um2. The floorplan stage takes the core box as fixed and reports
+the start utilisation of each netlist against 53%. A later RTL change, made for a reason from a report
+(section 9), must fit inside this outline. The r11 netlist fills the L to 53.4% at the start.
 
 5. Clocks, resets and modes
 ===========================
@@ -297,12 +371,12 @@ The nine macros are kit fakerams with typical-only views (218 ps clock to output
 Every timing figure on a macro path is an estimate, and sign-off derates the macros by 10%. Read data is
 valid in the cycle after the access and is registered then. Their use is given in the table below.
 
-=================  =====  ======================================================  ======================
-Macro              Count  Use                                                     Words used at 69 PRB
-=================  =====  ======================================================  ======================
+=================  =====  =======================================================  ======================
+Macro              Count  Use                                                      Words used at 69 PRB
+=================  =====  =======================================================  ======================
 fakeram_256x128    2      One TRS symbol each, a word per tone with four antennas  207
 fakeram_256x64     7      Cluster estimates, a word per pilot tone and antenna     1,656 of 1,792
-=================  =====  ======================================================  ======================
+=================  =====  =======================================================  ======================
 
 Bank word w = 4p + a lies in bank w >> 8 at address w & 255. Sign-off takes 1.2 mW for each 256x64 and
 2.0 mW for each 256x128 in the IR drop analysis.
@@ -331,19 +405,22 @@ SLVT cells are kept to at most 32% of cells. LVT is the primary flavour.
 
 The floorplan follows the data flow. Pilots enter on the notch's north-facing edge, estimates leave on the
 west edge, and the AXI4-Lite, clock, reset and scan pins sit on the south edge west of the bank row. The
-regions are given in the table below, in core coordinates of the first floorplan.
+macros are placed by ``flow/macros.tcl`` at the positions given in the table below (run r11, die
+coordinates).
 
-=====================  ==============================  ===================================================
-Region                 Position (um)                   Contents
-=====================  ==============================  ===================================================
-Bank row               x 66 to 232, y 0 to 44          Seven 256x64 macros flush with the south edge, in
-                                                       facing pairs (MY, channel, R0)
-TRS pair               x 95 to 139, y 69 to 155        Two 256x128 macros against the notch's west edge
-South-east leg         x 139 to 232, y 44 to 85        Pilot input, solve stage, Doppler solver
-Correlator             x 66 to 139, y 44 to 69         Correlator datapath under the TRS macros
-West leg               x 0 to 95, y 44 to 155          Lanes, tables, output FIFO and output stage
-South-west corner      x 0 to 66, y 0 to 44            Register block and AXI4-Lite pins
-=====================  ==============================  ===================================================
+=====================  ==================================  =================================================
+Macros                 Position (um)                       Placement
+=====================  ==================================  =================================================
+Bank row               x 151.3 to 304.8, y 2.2 to 44.2     Seven 256x64 macros flush with the south edge, in
+                                                           back-to-back pairs (R0, MY), pins toward the
+                                                           10 um channels between the pairs
+TRS pair               x 140.3 to 183.8, y 120.1 to 204.1  Two 256x128 macros against the notch's west edge
+=====================  ==================================  =================================================
+
+The standard cells carry no regions. The first plan gave each unit a region (the solver and solve stage
+in the south-east leg, the lanes in the west leg up to x 95), but that west-leg region would have been
+99% full, and the placer's own positions keep every broadcast and ready path above 300 ps of slack at
+placement (review finding DR-8, run r14). The placed units are shown in ``doc/unit_positions.png``.
 
 The notch has no rows, no signal or supply wiring and no pins, and the hand-off LEF leaves it free.
 Signals route on M1 to M7. The grid has M1 rails, M5 and M6 straps, and M8 and M9 straps, with the block's
@@ -356,8 +433,9 @@ The RTL is frozen at commit 18274b1 ("Give each correlator product term its own 
 RTL of the first whole pass through the back end (run r10). A later change to ``rtl/`` needs a reason
 from a report, a review finding or a failing test, and its commit message names that reason.
 
-One such reason stands open on the frozen RTL. After the clock tree of run r10, setup at SS still misses
-1.0 ns, and the worst endpoints named by the repair are registered partial products: the correlator's
-``partial`` and the solve stage's ``partial_low``. On the earlier tree of run r07, the lane's
-``tap_partial`` and ``rotation_partial`` were among them too. A further register stage in those
-products is the change that the reports call for. It is not made.
+One such change has been made. After routing in run r10, setup at SS missed 1.0 ns by 24.2 ps on 12
+endpoints, all registered partial products of the correlator (``partial``, a 16x8 product in one
+cycle). Each product is now formed as four 16x4 nibble products, and the pair stage adds the nibble
+products of each byte along with the byte terms it already added. The multiply is thereby split over two
+existing stages, so no stage is added, and the latency at the ports and every output of the reference
+model are unchanged (the twelve bench runs give the same cycle counts as before).

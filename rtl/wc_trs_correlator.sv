@@ -356,19 +356,21 @@ module wc_trs_correlator
   // ---------------------------------------------------------------------------
   // Partial products
   // ---------------------------------------------------------------------------
-  // Each 16x16 product is formed as two 16x8 products on the unsigned low
-  // byte and the signed high byte of the new sample. Index [s][term][half]:
-  // s = 0 for A, 1 for B; terms re*x_re, im*x_im, re*x_im, im*x_re; half 0
-  // low byte, 1 high byte.
+  // Each 16x16 product is formed as four 16x4 products on the nibbles of the
+  // new sample, the top nibble signed. The pair stage below adds the nibble
+  // products of each byte, so the multiply is split across two cycles without
+  // a stage of its own (a single 16x8 product missed 1 GHz at SS by 24 ps).
+  // Index [s][term][nibble]: s = 0 for A, 1 for B; terms re*x_re, im*x_im,
+  // re*x_im, im*x_re; nibble 0 lowest.
   logic               product_clk;
-  logic signed [23:0] partial [2][4][2];
+  logic signed [19:0] partial [2][4][4];
   logic [3:0]         product_role;
   logic               product_done;
 
-  function automatic logic signed [23:0] sample_byte(input logic [31:0] word, input int part, input int half);
-    logic [7:0] byte_value;
-    byte_value = word[16 * part + 8 * half +: 8];
-    return (half == 0) ? {16'd0, byte_value} : 24'(signed'(byte_value));
+  function automatic logic signed [19:0] sample_nibble(input logic [31:0] word, input int part, input int nibble);
+    logic [3:0] nibble_value;
+    nibble_value = word[16 * part + 4 * nibble +: 4];
+    return (nibble == 3) ? 20'(signed'(nibble_value)) : {16'd0, nibble_value};
   endfunction
 
   wc_clock_gate product_gate (
@@ -380,11 +382,11 @@ module wc_trs_correlator
 
   always_ff @(posedge product_clk) begin
     for (int s = 0; s < 2; s++) begin
-      for (int half = 0; half < 2; half++) begin
-        partial[s][0][half] <= 24'(stored_re[s]) * sample_byte(sample[s][0], 0, half);
-        partial[s][1][half] <= 24'(stored_im[s]) * sample_byte(sample[s][1], 1, half);
-        partial[s][2][half] <= 24'(stored_re[s]) * sample_byte(sample[s][2], 1, half);
-        partial[s][3][half] <= 24'(stored_im[s]) * sample_byte(sample[s][3], 0, half);
+      for (int nibble = 0; nibble < 4; nibble++) begin
+        partial[s][0][nibble] <= 20'(stored_re[s]) * sample_nibble(sample[s][0], 0, nibble);
+        partial[s][1][nibble] <= 20'(stored_im[s]) * sample_nibble(sample[s][1], 1, nibble);
+        partial[s][2][nibble] <= 20'(stored_re[s]) * sample_nibble(sample[s][2], 1, nibble);
+        partial[s][3][nibble] <= 20'(stored_im[s]) * sample_nibble(sample[s][3], 0, nibble);
       end
     end
   end
@@ -412,6 +414,10 @@ module wc_trs_correlator
   logic [3:0]         pair_role;
   logic               pair_done;
 
+  function automatic logic signed [24:0] byte_product(input logic signed [19:0] high, input logic signed [19:0] low);
+    return (25'(high) <<< 4) + 25'(low);
+  endfunction
+
   wc_clock_gate pair_gate (
     .clk         (clk),
     .enable      (product_role != 4'd0),
@@ -421,10 +427,10 @@ module wc_trs_correlator
 
   always_ff @(posedge pair_clk) begin
     for (int s = 0; s < 2; s++) begin
-      pair_high_re[s] <= 25'(partial[s][0][1]) + 25'(partial[s][1][1]);
-      pair_low_re[s]  <= 25'(partial[s][0][0]) + 25'(partial[s][1][0]);
-      pair_high_im[s] <= 25'(partial[s][2][1]) - 25'(partial[s][3][1]);
-      pair_low_im[s]  <= 25'(partial[s][2][0]) - 25'(partial[s][3][0]);
+      pair_high_re[s] <= byte_product(partial[s][0][3], partial[s][0][2]) + byte_product(partial[s][1][3], partial[s][1][2]);
+      pair_low_re[s]  <= byte_product(partial[s][0][1], partial[s][0][0]) + byte_product(partial[s][1][1], partial[s][1][0]);
+      pair_high_im[s] <= byte_product(partial[s][2][3], partial[s][2][2]) - byte_product(partial[s][3][3], partial[s][3][2]);
+      pair_low_im[s]  <= byte_product(partial[s][2][1], partial[s][2][0]) - byte_product(partial[s][3][1], partial[s][3][0]);
     end
   end
 

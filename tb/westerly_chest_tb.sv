@@ -33,7 +33,10 @@ module westerly_chest_tb;
   localparam logic [7:0] OP_EXPECT_HOLD = 8'h0A;
   localparam logic [7:0] OP_UNANSWERED  = 8'h0B;
   localparam logic [7:0] OP_READ_PAIR   = 8'h0C;
+  localparam logic [7:0] OP_HOLD_LIMIT  = 8'h0D;
+  localparam logic [7:0] OP_PILOT_GAPS  = 8'h0E;
   localparam logic [7:0] OP_END         = 8'h0F;
+  localparam logic [7:0] OP_WRITE_PAIR  = 8'h10;
 
   localparam logic [135:0] EXPECT_END = '1;
 
@@ -263,6 +266,8 @@ module westerly_chest_tb;
   int unsigned  hold_cycles     = 0;
   int unsigned  hold_run        = 0;
   int unsigned  hold_accepted   = 0;
+  int unsigned  hold_limit      = 0;
+  int unsigned  pilot_gap_pct   = PILOT_GAP_PCT;
 
   always @(posedge core_clk) begin
     logic [139:0] beat;
@@ -280,6 +285,10 @@ module westerly_chest_tb;
       hold_run = hold_run + 1;
     else
       hold_run = 0;
+    if (hold_limit != 0 && hold_run > hold_limit) begin
+      report_error($sformatf("pilot beat waited more than %0d cycles for tready", hold_limit));
+      hold_limit = 0;
+    end
     if (hold_armed) begin
       if (transfer)
         hold_accepted = hold_accepted + 1;
@@ -299,7 +308,7 @@ module westerly_chest_tb;
       s_axis_pilot_tvalid <= 1'b0;
     end
     else if (transfer || !s_axis_pilot_tvalid) begin
-      gap = !workload && (next_random(pilot_random) % 100 < PILOT_GAP_PCT);
+      gap = pilot_gap_pct != 0 && (next_random(pilot_random) % 100 < pilot_gap_pct);
       if (pilot_queue.size() != 0 && !gap) begin
         beat = pilot_queue.pop_front();
         s_axis_pilot_tdata  <= beat[127:0];
@@ -470,7 +479,8 @@ module westerly_chest_tb;
     AXIL_DELAY,
     AXIL_RESPONSE,
     AXIL_OPEN,
-    AXIL_PAIR
+    AXIL_PAIR,
+    AXIL_WRITE_PAIR
   } axil_state_t;
 
   axil_state_t axil_state      = AXIL_IDLE;
@@ -488,8 +498,10 @@ module westerly_chest_tb;
   bit          axil_open_wait  = 1'b0;
   bit          axil_pair       = 1'b0;
   logic [11:0] pair_address    = '0;
+  logic [31:0] pair_wdata      = '0;
   int unsigned pair_hold       = 0;
   int unsigned pair_sent       = 0;
+  int unsigned pair_data_sent  = 0;
   int unsigned pair_taken      = 0;
   logic [31:0] pair_data [2];
   logic [1:0]  pair_response [2];
@@ -524,9 +536,10 @@ module westerly_chest_tb;
               s_axil_arvalid <= 1'b1;
             end
             if (axil_pair) begin
-              pair_sent  = 0;
-              pair_taken = 0;
-              axil_state = AXIL_PAIR;
+              pair_sent      = 0;
+              pair_data_sent = 0;
+              pair_taken     = 0;
+              axil_state     = axil_write ? AXIL_WRITE_PAIR : AXIL_PAIR;
             end
             else
               axil_state = AXIL_ADDRESS;
@@ -601,6 +614,49 @@ module westerly_chest_tb;
           end
         end
 
+        // awvalid and wvalid stay high from the first write into the second,
+        // while bready is held low for pair_hold cycles after the start
+        AXIL_WRITE_PAIR: begin
+          if (s_axil_awvalid && s_axil_awready) begin
+            progress_cycle = cycle;
+            pair_sent      = pair_sent + 1;
+            if (pair_sent == 1)
+              s_axil_awaddr <= pair_address;
+            else
+              s_axil_awvalid <= 1'b0;
+          end
+
+          if (s_axil_wvalid && s_axil_wready) begin
+            pair_data_sent = pair_data_sent + 1;
+            if (pair_data_sent == 1)
+              s_axil_wdata <= pair_wdata;
+            else
+              s_axil_wvalid <= 1'b0;
+          end
+
+          if (s_axil_bvalid && s_axil_bready) begin
+            progress_cycle = cycle;
+            if (pair_taken < 2)
+              pair_response[pair_taken] = s_axil_bresp;
+            pair_taken = pair_taken + 1;
+          end
+
+          if (pair_hold != 0) begin
+            pair_hold = pair_hold - 1;
+            s_axil_bready <= 1'b0;
+          end
+          else
+            s_axil_bready <= pair_taken < 2;
+
+          if (pair_taken >= 2 && pair_sent >= 2 && pair_data_sent >= 2) begin
+            s_axil_bready <= 1'b0;
+            axil_accesses = axil_accesses + 2;
+            axil_pair     = 1'b0;
+            axil_busy     = 1'b0;
+            axil_state    = AXIL_IDLE;
+          end
+        end
+
         AXIL_DELAY: begin
           if (axil_wait != 0)
             axil_wait = axil_wait - 1;
@@ -632,6 +688,39 @@ module westerly_chest_tb;
         default:
           axil_state = AXIL_IDLE;
       endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // One write and one read at a time
+  // ---------------------------------------------------------------------------
+  // An address is accepted only once every earlier access of its kind has
+  // been answered. A lite reset drops the responses still owed.
+  int unsigned writes_owed = 0;
+  int unsigned reads_owed  = 0;
+
+  always @(posedge lite_clk) begin
+    if (!lite_rst_n) begin
+      writes_owed = 0;
+      reads_owed  = 0;
+    end
+    else if (checking) begin
+      if (s_axil_bvalid && s_axil_bready && writes_owed != 0)
+        writes_owed = writes_owed - 1;
+      if (s_axil_rvalid && s_axil_rready && reads_owed != 0)
+        reads_owed = reads_owed - 1;
+      if (s_axil_awvalid && s_axil_awready) begin
+        if (writes_owed != 0)
+          report_error($sformatf("write to %h accepted while %0d earlier write is unanswered", s_axil_awaddr,
+                                 writes_owed));
+        writes_owed = writes_owed + 1;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        if (reads_owed != 0)
+          report_error($sformatf("read of %h accepted while %0d earlier read is unanswered", s_axil_araddr,
+                                 reads_owed));
+        reads_owed = reads_owed + 1;
+      end
     end
   end
 
@@ -770,6 +859,38 @@ module westerly_chest_tb;
         end
       end
 
+      // 0x0D HOLD_LIMIT: [31:0] longest run of cycles in which a presented
+      // pilot beat may wait for tready, 0 for no limit
+      OP_HOLD_LIMIT: begin
+        hold_limit = word[31:0];
+      end
+
+      // 0x0E PILOT_GAPS: [7:0] percent of cycles in which the driver offers no
+      // pilot beat
+      OP_PILOT_GAPS: begin
+        pilot_gap_pct = 32'(word[7:0]);
+      end
+
+      // 0x10 WRITE_PAIR: first write [43:32] address, [31:0] data, [45:44]
+      // expected bresp; second write [107:96], [95:64], [109:108]; [127:112]
+      // lite cycles with bready low from the start
+      OP_WRITE_PAIR: begin
+        axil_pair    = 1'b1;
+        pair_address = word[107:96];
+        pair_wdata   = word[95:64];
+        pair_hold    = 32'(word[127:112]);
+        axil_access(1'b1, word[43:32], word[31:0]);
+        for (int index = 0; index < 2; index++) begin
+          logic [11:0] address;
+          logic [1:0]  response;
+          address  = (index == 0) ? word[43:32] : word[107:96];
+          response = (index == 0) ? word[45:44] : word[109:108];
+          if (pair_response[index] !== response)
+            report_error($sformatf("write %0d of a pair, %h: bresp %b, expected %b", index, address,
+                                   pair_response[index], response));
+        end
+      end
+
       default:
         abort_run($sformatf("unknown step code %h", word[175:168]));
     endcase
@@ -796,6 +917,8 @@ module westerly_chest_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     workload     = (case_name == "workload");
+    if (workload)
+      pilot_gap_pct = 0;
     pilot_random = pilot_random ^ (seed * 32'h9e3779b9);
     ready_random = ready_random ^ (seed * 32'h85ebca6b);
     axil_random  = axil_random ^ (seed * 32'hc2b2ae35);

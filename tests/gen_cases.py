@@ -29,7 +29,10 @@ OP_READY       = 0x09
 OP_EXPECT_HOLD = 0x0A
 OP_UNANSWERED  = 0x0B
 OP_READ_PAIR   = 0x0C
+OP_HOLD_LIMIT  = 0x0D
+OP_PILOT_GAPS  = 0x0E
 OP_END         = 0x0F
+OP_WRITE_PAIR  = 0x10
 
 READY_ALWAYS   = 0
 READY_RANDOM   = 1
@@ -41,6 +44,22 @@ READY_HOLD     = 4
 STATUS_SETTLE  = 400
 DOPPLER_SETTLE = 3000
 SLOTS_SETTLE   = 40
+
+# Solver times of the specification, from the request to the written buffer:
+# one DMRS symbol with no grid search pending, and the worst case with one.
+# The first DMRS beat of a slot also waits for the claim and the release
+# around the solver, which the allowance covers.
+SOLVE_CYCLES_ONE   = 421
+SOLVE_CYCLES_WORST = 1911
+HOLD_ALLOWANCE     = 64
+
+# Pilot driver gaps of the testbench, in percent of cycles
+PILOT_GAP_PERCENT  = 20
+
+# Idle cycles before the last of three back-to-back bursts in trs_burst. With
+# no driver gaps, 882 makes that burst complete in the cycle in which the
+# search of the first one ends. The range covers three cycles either side.
+IDLE_MEET_GAPS     = range(879, 886)
 
 # Rough bench cycle costs used only for the printed estimate.
 CYCLES_TRS_BEAT    = 4
@@ -186,6 +205,16 @@ class Script:
         self.emit(OP_READ_PAIR, fields)
         self.estimate += 2 * CYCLES_ACCESS + 2 * hold
 
+    def write_pair(self, first, second, hold=40):
+        fields = hold << 112
+        for shift, (address, data) in ((0, first), (64, second)):
+            self.check_access()
+            self.check_write(address, data)
+            response = self.model.write(address, data & 0xFFFFFFFF)
+            fields |= ((response << 44) | (address << 32) | (data & 0xFFFFFFFF)) << shift
+        self.emit(OP_WRITE_PAIR, fields)
+        self.estimate += 2 * CYCLES_ACCESS + 2 * hold
+
     def unanswered(self, address, data=0, write=True, wait=True):
         # A write handed to the core is performed even when a lite reset drops
         # its response, so the model takes it here.
@@ -227,6 +256,12 @@ class Script:
 
     def expect_hold(self, cycles):
         self.emit(OP_EXPECT_HOLD, cycles)
+
+    def hold_limit(self, cycles):
+        self.emit(OP_HOLD_LIMIT, cycles)
+
+    def pilot_gaps(self, percent):
+        self.emit(OP_PILOT_GAPS, percent)
 
     def core_reset(self, cycles=16, flush=False):
         if self.unsettled_start and not flush:
@@ -310,6 +345,20 @@ class Script:
 
     def slot(self, channel, number, symbols, edits=None):
         self.pilots(self.make_slot(channel, number, symbols, edits))
+
+    def fixed_slot(self, number, symbols):
+        """symbols: list of (l, tones) for TRS symbols, tones[k] the four antenna
+        samples of tone k. Later tones of the symbol are zero."""
+        n_prb = self.model.config["n_prb"]
+        beats = []
+        for l, tones in symbols:
+            count = 3 * n_prb
+            for index in range(count):
+                samples = tones[index] if index < len(tones) else [(0, 0)] * 4
+                tuser = wc.pilot_tuser(l, True, not beats, number)
+                beats.append((samples, tuser, index == count - 1))
+        self.time += 1
+        self.pilots(beats)
 
     # --- common sequences ---------------------------------------------------
     def load_wiener(self, table):
@@ -413,6 +462,16 @@ def clamped_tap_sums(model):
     return high, low
 
 
+def lag_burst(lags):
+    """TRS symbols A, B, C and D, as tone lists, whose lag sums R4, R10, R14 and
+    R18 equal lags exactly. Each tone carries one term on antenna 0."""
+    r4, r10, r14, r18 = lags
+    one = (1, 0)
+    zero = (0, 0)
+    rows = [(one, r4, zero, zero), (zero, one, r10, zero), (one, zero, r14, zero), (one, zero, zero, r18)]
+    return [[[row[role], zero, zero, zero] for row in rows] for role in range(4)]
+
+
 def case_workload():
     s = Script("workload", 1)
     s.load_wiener(TABLE)
@@ -472,6 +531,15 @@ def case_registers():
     # back-to-back reads with the first response held back
     s.read_pair(wc.REG_ID, wc.REG_DMRS)
     s.read_pair(wc.REG_WIENER + 4 * 5, wc.REG_WIENER + 4 * 77, hold=25)
+
+    # back-to-back writes with the first response held back
+    s.write_pair((wc.REG_THRESH1_LO, 0x02D00168), (wc.REG_THRESH1_HI, 0x000005A0))
+    s.read(wc.REG_THRESH1_LO)
+    s.read(wc.REG_THRESH1_HI)
+    s.write_pair((wc.REG_WIENER + 4 * 13, wc.wiener_word(TABLE[13])),
+                 (wc.REG_WIENER + 4 * 90, wc.wiener_word(TABLE[90])), hold=25)
+    s.read(wc.REG_WIENER + 4 * 13)
+    s.read(wc.REG_WIENER + 4 * 90)
 
     # small slots that set STATUS bits
     s.configure(n_prb=2, dmrs=dmrs_config(2, 11), solver=(8, 2),
@@ -610,9 +678,12 @@ def case_singular():
     require(s.model.solved[-1].two_slot == 1, "singular: equal peaks not solved")
     s.check_doppler()
 
-    # one DMRS symbol with two peaks found
+    # one DMRS symbol with two peaks found, presented to an idle solver
     s.configure(dmrs=dmrs_config(2))
+    s.hold_limit(SOLVE_CYCLES_ONE + HOLD_ALLOWANCE)
     s.slot(mirror, 3, [(2, D)])
+    s.wait_pilots()
+    s.hold_limit(0)
     require(s.model.solved[-1].recip == 1 << 24, "singular: N = 1 reciprocal")
 
     # clusters near +-1.5 kHz with DMRS at 2 and 11: determinant below the floor
@@ -720,6 +791,50 @@ def case_trs_burst():
     require(scores[0] < prior[63], "trs_burst: low edge above the prior high edge")
     require(all(8 * scores[g] < wc.DEFAULT_WEAK_RATIO * scores[g1] for g in others),
             "trs_burst: another strong second peak")
+    s.settle(DOPPLER_SETTLE)
+    s.check_doppler()
+    s.check_status()
+    s.check_slots()
+
+    # Second peak with a score of exactly zero and no weak-peak ratio. Two
+    # clusters need S(g2) > 0, so the grid keeps one.
+    lags = [(0, 0), (1, -1), (0, 0), (-1, 0)]
+    a, b, c, d = lag_burst(lags)
+    s.write(wc.REG_SOLVER, wc.DEFAULT_MIN_SPACING)
+    s.fixed_slot(6, [(4, a), (8, b)])
+    s.fixed_slot(7, [(4, c), (8, d)])
+    scores = wc.grid_scores(wc.normalise(s.model.last_burst)[1])
+    g1, g2, two = s.model.grid
+    require(s.model.last_burst == lags and scores[g1] > 0 and scores[g2] == 0 and not two
+            and scores[g2 - 1] < 0 and scores[g2 + 1] < 0 and abs(g2 - g1) >= wc.DEFAULT_MIN_SPACING,
+            "trs_burst: score-zero peak")
+    s.settle(DOPPLER_SETTLE)
+    s.check_doppler()
+    s.check_status()
+
+    # A burst that completes in the cycle the solver returns to idle, with an
+    # older burst waiting, is searched once before the slot's pseudoinverse.
+    # The gap before the last burst steps one cycle an attempt across that
+    # cycle, with the driver offering a pilot beat in every cycle.
+    s.write(wc.REG_SOLVER, wc.DEFAULT_MIN_SPACING | wc.DEFAULT_WEAK_RATIO << 8)
+    s.configure(dmrs=dmrs_config(11))
+    s.pilot_gaps(0)
+    number = 8
+    for gap in IDLE_MEET_GAPS:
+        for _ in range(2):
+            s.slot(channel, number, pair)
+            s.slot(channel, (number + 1) % wc.SLOT_NUMBERS, pair)
+            number = (number + 2) % wc.SLOT_NUMBERS
+        s.wait_pilots()
+        s.idle_cycles(gap)
+        s.hold_limit(SOLVE_CYCLES_WORST + HOLD_ALLOWANCE)
+        s.slot(channel, number, pair)
+        s.slot(channel, (number + 1) % wc.SLOT_NUMBERS, pair + [(11, D)])
+        number = (number + 2) % wc.SLOT_NUMBERS
+        s.wait_pilots()
+        s.hold_limit(0)
+        s.wait_beats()
+    s.pilot_gaps(PILOT_GAP_PERCENT)
     s.settle(DOPPLER_SETTLE)
     s.check_doppler()
     s.check_status()

@@ -22,7 +22,7 @@ RTL_FILES    = $(shell python3 -c "import json, glob; d = json.load(open('$(DESI
 FLOW_TCL     := flow/settings.tcl flow/common.tcl
 SDC          := flow/westerly_chest.sdc
 
-.PHONY: help synth floorplan place ci-place ci bench clean
+.PHONY: help synth floorplan place ci-place ci-flow ci bench xcheck clean
 
 FORCE:
 
@@ -105,13 +105,25 @@ ci-place: $(BUILD)/ci_checks.done $(BUILD)/3_3_detail_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/3_3_detail_place.odb
 
 # Function checks on the sources: lock, design, bench, coverage and mutants
+BENCH_THREADS ?= 4
+CI_THREADS    ?= 10
+
 bench:
-	signoff run signoff/westerly_chest.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	signoff run signoff/westerly_chest.toml --only lock,design,bench,coverage,mutants -j $(BENCH_THREADS) \
 	  --out build/signoff/ci_function
 
-# The test command of the README
-ci: bench
-	$(MAKE) ci-place RUN=ci THREADS=$(THREADS)
+ci-flow:
+	$(MAKE) ci-place RUN=ci THREADS=$(CI_THREADS)
+
+# Four-state simulation in Icarus: no control output unknown after reset
+xcheck:
+	python3 scripts/check_x_after_reset.py --build build/bench/xcheck
+
+# The test command of the README. The function checks run beside synthesis
+# and placement, on their own cores, and either failing fails the target.
+ci:
+	$(MAKE) -j 2 --no-print-directory bench ci-flow
+	$(MAKE) --no-print-directory xcheck
 
 # ==============================================================================
 # Housekeeping

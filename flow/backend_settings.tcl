@@ -22,6 +22,12 @@ set clock_wire_layer    M5
 set clock_layers        M4-M7
 set sink_cluster_size   24
 set sink_cluster_um     40
+# Clock gates are moved to their registers with this cell. Early branches
+# are delayed towards this percentile of the register arrivals, by buffers
+# reckoned at the delay below.
+set clock_gate_cell     ICGx2_ASAP7_75t_SL
+set branch_percentile   99.5
+set branch_buffer_ps    25
 # Both trees are held to this much difference of mean insertion delay.
 set tree_balance_ps     10
 

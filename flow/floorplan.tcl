@@ -1,22 +1,24 @@
 # ==============================================================================
-# floorplan.tcl : L-shaped core sized from the synthesized area
+# floorplan.tcl : fixed L-shaped core and notch keep-out
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 
 # ==============================================================================
-# Area to place
+# Start utilisation
 # ==============================================================================
+# The outline is fixed (specification, section 4.5), so this only reports what
+# the netlist fills of the L, with scan flops and macro hold buffers counted.
 
 proc master_area {name} {
   set master [[ord::get_db] findMaster $name]
   return [expr {[to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
 }
 
-set cell_area  0.0
-set macro_area 0.0
+set cell_area    0.0
+set macro_area   0.0
 set macro_inputs 0
-set scan_growth 0.0
+set scan_growth  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
@@ -34,23 +36,17 @@ foreach inst [$block getInsts] {
     set scan_growth [expr {$scan_growth + [master_area SDFHx${drive}_ASAP7_75t_$flavor] - $area}]
   }
 }
-set hold_area [expr {$macro_inputs * $hold_buffers_per_input * [master_area $hold_buffer_cell]}]
+set hold_area   [expr {$macro_inputs * $hold_buffers_per_input * [master_area $hold_buffer_cell]}]
 set placed_area [expr {$cell_area + $scan_growth + $hold_area + $macro_area}]
 
-# ==============================================================================
-# Core box
-# ==============================================================================
-
-set l_area   [expr {$placed_area / $core_utilization}]
-set box_area [expr {$l_area / (1.0 - $notch_width_fraction * $notch_height_fraction)}]
-set site_width 0.054
-set row_height 0.270
-set core_width  [expr {ceil(sqrt($box_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
-
+set l_area [expr {$core_width * $core_height * (1.0 - $notch_width_fraction * $notch_height_fraction)}]
 utl::report [format "cells %.0f um2, scan %.0f, hold %.0f (%d macro inputs), macros %.0f" \
   $cell_area $scan_growth $hold_area $macro_inputs $macro_area]
-utl::report [format "core box %.3f x %.3f um for an L of %.0f um2" $core_width $core_height $l_area]
+utl::report [format "start utilisation %.1f%% of an L of %.0f um2 (core box %.3f x %.3f um), target %.0f%%" \
+  [expr {100.0 * $placed_area / $l_area}] $l_area $core_width $core_height [expr {100.0 * $core_utilization}]]
+
+set site_width 0.054
+set row_height 0.270
 
 # ==============================================================================
 # L outline

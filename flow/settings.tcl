@@ -5,8 +5,11 @@
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
+# The core box was sized once from the frozen RTL at 53% start utilisation
+# (specification, section 4.5) and is now fixed.
+set core_width             302.670
+set core_height            201.960
 set core_utilization       0.53
-set aspect_ratio           1.5
 set notch_width_fraction   0.40
 set notch_height_fraction  0.45
 set core_margin            2.16

@@ -20,7 +20,9 @@ CLOCKS = ("core_clk", "lite_clk")
 CORNERS = ("ss", "ff")
 SKEW_PS = 80.0
 SLVT_SHARE = 0.32
-PLANNED_CELLS = 48000
+PLANNED_SYNTHESISED = 135000
+PLANNED_PLACED = 154000
+PLACED_MARGIN = 0.05
 SIGNAL_TOP = 7
 SUPPLY_LAYERS = ("M8", "M9")
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
@@ -130,7 +132,11 @@ def check_cells(block, settings, report):
     slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_ASAP7_75t_SL"))
     share = slvt / len(cells)
     report.item("SLVT share", share <= SLVT_SHARE, "%d of %d cells, %.1f%%, limit %.0f%%" % (slvt, len(cells), 100 * share, 100 * SLVT_SHARE))
-    report.info("placed cells", "%d against the planned %d (%+.1f%%)" % (len(cells), PLANNED_CELLS, 100.0 * (len(cells) - PLANNED_CELLS) / PLANNED_CELLS))
+    # The outline is fixed, so only a count above the plan fails.
+    over = (len(cells) - PLANNED_PLACED) / PLANNED_PLACED
+    report.item("placed cells", over <= PLACED_MARGIN,
+                "%d against the planned %d (%d synthesised, %d added by the back end), %+.1f%%, limit %+.0f%%"
+                % (len(cells), PLANNED_PLACED, PLANNED_SYNTHESISED, PLANNED_PLACED - PLANNED_SYNTHESISED, 100 * over, 100 * PLACED_MARGIN))
 
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()

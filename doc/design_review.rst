@@ -68,26 +68,35 @@ named as in the testbench (``+case=NAME``).
    * - DR-7
      - Forty 12x16 products a lane cycle do not fit the first cell estimate of 12,000 cells a lane.
      - Serious
-     - Lane estimate raised to 15,000 cells. LANES is set from the first synthesis with hold and repair
-       buffers counted.
-     - Run r01 (first synthesis)
+     - The lane estimate was raised to 15,000 cells, which the runs did not bear out. A product maps to
+       about 1,260 cells, and one lane came to 69,926 cells in r10 and 69,302 in r11. LANES is 1, the
+       lowest value, and the plan is corrected to the measured size of 135,000 synthesised and 154,000
+       placed cells, with the outline fixed from r10's synthesis at 53%.
+     - Runs r01, r10 and r11 (record r13), and the placed-cell item of ``check_targets.py`` in
+       ``make signoff``
    * - DR-8
      - The west strip held the FIFO, tap windows, tables and both lanes at about 92% density while the
        south-east leg was 22% full.
      - Serious
-     - The solver moves to the south-east leg and the lanes take the west leg up to x = 95 um.
-     - Runs r02 and r03 (placement picture, unit centroids). Open: with LANES = 1 the lane fills most
-       of the L, and the solver placed in the west leg (r03).
+     - The plan moved the solver to the south-east leg and gave the lanes the west leg up to x = 95 um.
+       With LANES = 1 that region would have to hold 10,423 um2 of cells (r10) in 10,545 um2, so no
+       region is set. The placer lays the lane along its data flow, the tap products by the bank row and
+       the rotation products by the output FIFO, and the solver between the correlator and the slot
+       buffers. On the extracted r10 block at SS every broadcast path has at least 171 ps of setup slack,
+       and the registered ready reaches the output stage with at least 177 ps. Closed.
+     - Runs r02, r03, r10 and r11 (record r14: unit-position picture, broadcast paths at SS)
    * - DR-9
      - Scan flops and about 4,000 macro-input hold buffers were left out of the core size.
      - Minor
-     - The core is sized with both counted.
+     - The outline was sized from r10's synthesis with both counted (1,224 um2 of scan growth and
+       3,970 hold buffers, five on each of 794 macro inputs) and is fixed.
      - ``check_floorplan.py`` utilisation item in ``make ci``
    * - DR-10
      - The 134-bit 16:1 read mux of the output FIFO was left out of the output stage estimate.
      - Minor
-     - Output stage budgeted at 3,100 cells.
-     - Run r01 (first synthesis)
+     - Output stage budgeted at 3,100 cells. The FIFO and port registers synthesise to 3,829 cells
+       (r11).
+     - Runs r01 and r11 (record r13)
    * - DR-11
      - A slot that lost a DMRS symbol never starts its output.
      - Minor

@@ -110,9 +110,9 @@ Offsets are byte addresses. The registers are given in the table below. Unused b
 Offset  Name        Access  Fields                                                           Reset
 ======  ==========  ======  ===============================================================  =============
 0x000   ID          RO      Block identifier                                                 0x5743_0100
-0x004   CONFIG      RW      [6:0] n_prb, 1 to 69. A write outside 1 to 69 leaves it as is.  69
+0x004   CONFIG      RW      [6:0] n_prb, 1 to 69. A write outside 1 to 69 leaves it as is.   69
 0x008   DMRS        RW      [2:0] count, 1 to 4. A write outside 1 to 4 leaves it as is.     3
-                            [7:4] pos0, [11:8] pos1, [15:12] pos2, [19:16] pos3.              2, 7, 11, 0
+                            [7:4] pos0, [11:8] pos1, [15:12] pos2, [19:16] pos3.             2, 7, 11, 0
                             A position above 13 never matches.
 0x00C   SOLVER      RW      [5:0] min_spacing, [11:8] weak_ratio                             8, 2
 0x010   THRESH0_LO  RW      [15:0] TH[0][0], [31:16] TH[0][1]                                256, 512
@@ -122,9 +122,9 @@ Offset  Name        Access  Fields                                              
 0x020   TABLE_LOCK  RW      [0] request, [1] grant (RO)                                      0
 0x024   STATUS      W1C     [0] short_slot, [1] count_error, [2] dmrs_unmatched,             0
                             [3] trs_restart
-0x028   DOPPLER     RO      [5:0] g1, [13:8] g2, [16] two clusters, [17] burst valid          32, 32, 0, 0
+0x028   DOPPLER     RO      [5:0] g1, [13:8] g2, [16] two clusters, [17] burst valid         32, 32, 0, 0
 0x02C   SLOTS       RO      [15:0] slots whose output has completed, wrapping                0
-0x400   WIENER      RW      128 words, index = set x 32 + pos x 4 + tap.                      none
+0x400   WIENER      RW      128 words, index = set x 32 + pos x 4 + tap.                     none
 to                          [11:0] real, [27:16] imaginary
 0x5FC
 ======  ==========  ======  ===============================================================  =============
@@ -165,17 +165,17 @@ after a reset ends is accepted once the readies rise.
 
 Where two requests meet on one resource the outcome is fixed, as the table below gives.
 
-=============================================  ==============================================================
-Meeting                                        Outcome
-=============================================  ==============================================================
-Configuration write during a slot              Takes effect at the next slot-start beat
-Wiener write during an output phase            Held until the phase ends, then performed and answered
-Output phase due while TABLE_LOCK is granted   The phase waits until the grant falls
-TABLE_LOCK request during an output phase      The grant rises when the phase ends
-Write and read accepted in one lite cycle      The write is performed first
-STATUS write-one-to-clear and a new event      The event wins, the bit stays set
-Solver buffer wanted while the lanes read it   The solver waits until the lanes have computed the last beat
-First DMRS beat while the lanes read the banks The beat waits until the lanes have read their last word
-Burst completes while the solver is busy       The newest burst is searched next, before any pseudoinverse
-Slot-start beat while DMRS symbols are owed    The previous slot ends short and is sent with what it has
-=============================================  ==============================================================
+==============================================  ==============================================================
+Meeting                                         Outcome
+==============================================  ==============================================================
+Configuration write during a slot               Takes effect at the next slot-start beat
+Wiener write during an output phase             Held until the phase ends, then performed and answered
+Output phase due while TABLE_LOCK is granted    The phase waits until the grant falls
+TABLE_LOCK request during an output phase       The grant rises when the phase ends
+Write and read accepted in one lite cycle       The write is performed first
+STATUS write-one-to-clear and a new event       The event wins, the bit stays set
+Solver buffer wanted while the lanes read it    The solver waits until the lanes have computed the last beat
+First DMRS beat while the lanes read the banks  The beat waits until the lanes have read their last word
+Burst completes while the solver is busy        The newest burst is searched next, before any pseudoinverse
+Slot-start beat while DMRS symbols are owed     The previous slot ends short and is sent with what it has
+==============================================  ==============================================================

@@ -2,9 +2,9 @@
 .. r01_first_synthesis.rst : first synthesis and the choice of LANES
 .. =============================================================================
 
-=========================================
+===========================================
 r01 First synthesis and the choice of LANES
-=========================================
+===========================================
 
 1. Runs
 =======

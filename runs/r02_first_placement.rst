@@ -2,9 +2,9 @@
 .. r02_first_placement.rst : first placement of the full design
 .. =============================================================================
 
-==================================
+======================================
 r02 First placement of the full design
-==================================
+======================================
 
 1. Run
 ======

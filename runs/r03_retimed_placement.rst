@@ -2,9 +2,9 @@
 .. r03_retimed_placement.rst : placement after retiming the multipliers
 .. =============================================================================
 
-=========================================
+============================================
 r03 Placement after retiming the multipliers
-=========================================
+============================================
 
 1. Cause
 ========

@@ -2,9 +2,9 @@
 .. r04_own_checks.rst : the project's own checks on bad inputs
 .. =============================================================================
 
-=====================================
+==========================================
 r04 The project's own checks on bad inputs
-=====================================
+==========================================
 
 1. Checks
 =========

@@ -2,9 +2,9 @@
 .. r05_synth_gatesim.rst : testbench on the synthesised netlist
 .. =============================================================================
 
-==========================================
+========================================
 r05 Testbench on the synthesised netlist
-==========================================
+========================================
 
 1. Run
 ======

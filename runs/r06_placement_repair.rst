@@ -2,9 +2,9 @@
 .. r06_placement_repair.rst : sample copies and setup repair at placement
 .. =============================================================================
 
-================================================
+===============================================
 r06 Sample copies and setup repair at placement
-================================================
+===============================================
 
 1. Cause
 ========

@@ -2,9 +2,9 @@
 .. r07_ci_placement_and_first_tree.rst : placement from a clean checkout, first full tree
 .. =============================================================================
 
-=================================================================
+================================================================
 r07 Placement from a clean checkout and the first full-size tree
-=================================================================
+================================================================
 
 1. Placement in CI
 ==================

@@ -2,9 +2,9 @@
 .. r08_tree_and_hold.rst : hold repair, clock buffer flavour and global route trials
 .. =============================================================================
 
-======================================================================
+========================================================================
 r08 Hold repair, clock buffer flavour and a first full-size global route
-======================================================================
+========================================================================
 
 These trials ran on two databases: the first full-size tree of r07 (``build/flow/l3/4_1_cts.odb``, from
 the placement before setup repair) and the detailed placement of the main run

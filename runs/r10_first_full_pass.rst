@@ -2,9 +2,9 @@
 .. r10_first_full_pass.rst : the first whole pass of the full design
 .. =============================================================================
 
-===========================================
+=======================================
 r10 First whole pass of the full design
-===========================================
+=======================================
 
 ``make signoff RUN=main THREADS=12`` on the frozen RTL (commit 18274b1). Synthesis to detailed placement
 is the r07 placement, rebuilt in ``build/flow/main`` at eight threads; the back-end stages ran at twelve.

@@ -10,3 +10,8 @@ r08_hold_trial,clock tree (r07 database) with endpoint hold cells,-0.071,-8.68,0
 r08_global_route_trial,global route (r07 tree),-0.100,-17.39,-0.068,0,not routed,not recorded
 r09_routed_eco_trial,ECO on the 54k-cell trial netlist (stopped in the router),-0.484,-114.7,-0.097,not recorded,901396 part way (stopped),not recorded
 r10_first_full_pass,GDS and a whole signoff run (SIGNOFF FAIL),-0.024,-0.135,-0.0033,0,0 router markers; signoff drc passes,28434
+r15_routed_eco,routed ECO on the r10 database (5_3_eco; final stage not run),-0.0225,-0.110,0.0050,not recorded,0 router markers,28462
+r12_mutant_tests,function checks on the RTL (bench coverage mutants),not timed,not timed,not timed,not routed,not routed,not recorded
+r13_planned_size,synthesis of r11 counted by unit against r10,not timed,not timed,not timed,not routed,not routed,not recorded
+r14_unit_positions,unit positions of the r10 and r11 placements,+0.006 (r11 placement),0.0,+0.0098,not routed,not routed,26561
+r11_second_full_pass,GDS and a whole signoff run (SIGNOFF FAIL: routing lvs parasitics on 32 open nets),+0.0053,0.0,+0.0051,0,0 router markers; signoff drc passes; 32 open nets,27651

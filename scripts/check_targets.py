@@ -75,13 +75,17 @@ def notch_area(block, settings):
 
 
 def read_clock_report(path):
+    """{(kind, clock, corner): figures}, kind "clock" for registers and "macros" for macro clock pins."""
     found = {}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) == 12 and fields[0] == "clock":
-                values = dict(zip(fields[::2], fields[1::2]))
-                found[(values["clock"], values["corner"])] = {key: float(values[key]) for key in ("pins", "min_ps", "mean_ps", "max_ps")}
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 12 or fields[0] not in ("clock", "macros"):
+                raise ValueError("unparsed line in %s: %s" % (path, line.rstrip()))
+            values = dict(zip(fields[2::2], fields[3::2]))
+            found[(fields[0], fields[1], values["corner"])] = {key: float(values[key]) for key in ("pins", "min_ps", "mean_ps", "max_ps")}
     return found
 
 
@@ -89,7 +93,7 @@ def read_clock_report(path):
 # Checks
 # ==============================================================================
 
-def check_clocks(run_dir, report):
+def check_clocks(run_dir, block, report):
     path = os.path.join(run_dir, "6_final_targets.rpt")
     database = os.path.join(run_dir, "6_final.odb")
     if not os.path.exists(path):
@@ -98,20 +102,36 @@ def check_clocks(run_dir, report):
     if os.path.getmtime(path) < os.path.getmtime(database):
         report.item("clock report", False, "%s is older than the database" % path)
         return
-    clocks = read_clock_report(path)
+    try:
+        clocks = read_clock_report(path)
+    except ValueError as error:
+        report.item("clock report", False, str(error))
+        return
+    macro_count = sum(1 for inst in block.getInsts() if inst.getMaster().isBlock())
     for corner in CORNERS:
-        missing = [clock for clock in CLOCKS if (clock, corner) not in clocks]
+        missing = [clock for clock in CLOCKS if ("clock", clock, corner) not in clocks]
         if missing:
             report.item("clock section %s" % corner, False, "no section for %s" % ", ".join(missing))
             continue
+        # The macro clock pins count with the registers: a macro is a sink of the tree too.
+        macro_pins = sum(int(clocks[key]["pins"]) for key in clocks if key[0] == "macros" and key[2] == corner)
+        report.item("macro clock pins %s" % corner, macro_pins == macro_count,
+                    "%d in the report, %d macros in the database" % (macro_pins, macro_count))
+        spans = {}
         for clock in CLOCKS:
-            figures = clocks[(clock, corner)]
-            skew = figures["max_ps"] - figures["min_ps"]
-            report.item("skew %s %s" % (clock, corner), skew <= SKEW_PS,
-                        "%.1f ps over %d registers, insertion %.1f to %.1f ps, mean %.1f ps"
-                        % (skew, figures["pins"], figures["min_ps"], figures["max_ps"], figures["mean_ps"]))
-        across = max(clocks[(clock, corner)]["max_ps"] for clock in CLOCKS) - min(clocks[(clock, corner)]["min_ps"] for clock in CLOCKS)
-        report.item("skew both %s" % corner, across <= SKEW_PS, "%.1f ps across %s, limit %.0f ps" % (across, " and ".join(CLOCKS), SKEW_PS))
+            registers = clocks[("clock", clock, corner)]
+            macros = clocks.get(("macros", clock, corner))
+            low = min(registers["min_ps"], macros["min_ps"]) if macros else registers["min_ps"]
+            high = max(registers["max_ps"], macros["max_ps"]) if macros else registers["max_ps"]
+            spans[clock] = (low, high)
+            detail = "%.1f ps over %d registers (%.1f to %.1f ps, mean %.1f ps)" % (
+                high - low, registers["pins"], registers["min_ps"], registers["max_ps"], registers["mean_ps"])
+            if macros:
+                detail += " and %d macro clock pins (%.1f to %.1f ps)" % (macros["pins"], macros["min_ps"], macros["max_ps"])
+            report.item("skew %s %s" % (clock, corner), high - low <= SKEW_PS, detail)
+        across = max(high for low, high in spans.values()) - min(low for low, high in spans.values())
+        report.item("skew both %s" % corner, across <= SKEW_PS,
+                    "%.1f ps across %s, registers and macros, limit %.0f ps" % (across, " and ".join(CLOCKS), SKEW_PS))
 
 
 def logic_cells(block):
@@ -215,7 +235,7 @@ def main():
         sys.exit(1)
 
     report = Report()
-    check_clocks(run_dir, report)
+    check_clocks(run_dir, block, report)
     check_cells(block, read_settings(), report)
     check_layers(block, report)
     print("TARGETS %s: %d failed" % ("FAIL" if report.failures else "PASS", report.failures))

@@ -11,14 +11,13 @@ westerly_chest integration notes
 
 westerly_chest is delivered as one flat ASAP7 hard macro with an L-shaped outline, nine fakeram SRAM
 macros inside it and a single supply pair. It runs core_clk at 1.0 GHz and lite_clk at 500 MHz. The
-modem places four copies. The figures in this document come from run r10 (``runs/``), the first whole
-pass from synthesis to GDS, unless a figure names run r11. The sign-off figures of run r11, the latest
-pass, are in the README and in ``runs/r11_second_full_pass.rst``. The outline and pins are the same in
-both runs. The block is not signed off (see the README). Figures that rest on the typical-only fakeram
-views are marked as estimates.
+modem places four copies. The figures in this document come from run r16 (``runs/r16_clean_signoff.rst``),
+the whole flow and sign-off from a clean checkout, unless a figure names another run. The outline and pins
+are those of every run since r10. The README gives the sign-off state. Figures that rest on the
+typical-only fakeram views are marked as estimates.
 
 .. image:: layout.png
-   :alt: Run r11 by unit: the L outline, the nine macros, cells coloured by top-level unit, pins by interface
+   :alt: Run r16 by unit: the L outline, the nine macros, cells coloured by top-level unit, pins by interface
 
 The picture is written by ``make picture`` (``scripts/unit_picture.py``) from the final DEF and netlist.
 The netlist is flat, so cells without a hierarchical name take the unit of the nearest named register in
@@ -31,7 +30,7 @@ the netlist.
 -----------
 
 The outline is the die box less its north-east corner, which is left to the demapper's pilot buffer. The
-dimensions of run r10 are given in the table below, with the origin at the south-west corner.
+dimensions, fixed since run r10, are given in the table below, with the origin at the south-west corner.
 
 =============  ==========================================  ===================
 Item           Extent (um)                                 Size
@@ -92,20 +91,21 @@ block times the two as one synchronous pair, so any skew between the two pins at
 block's own. The two pins are 0.48 um apart on the south edge.
 
 Both clocks are built as trees inside the block from their pins. The mean insertion delay to the block's
-registers is given in the table below for the three corners, from the clock arrival figures of run r11's
-sign-off. The port budgets of section 5 count from these means, and the Liberty views carry the same
+registers is given in the table below for the three corners, from the final stage's target report (SS and
+FF) and the Liberty check's flat timing (TT) of run r16. The port budgets of section 5 count from these means, and the Liberty views carry the same
 trees as their min_clock_tree_path and max_clock_tree_path arcs.
 
 ==========  ==================  ==================
 Corner      core_clk (ps)       lite_clk (ps)
 ==========  ==================  ==================
-SS          406.5               439.7
+SS          406.6               439.7
 TT          310.3               327.0
 FF          256.6               260.1
 ==========  ==================  ==================
 
-In run r11 the core_clk registers and macros spread over 56.8 ps at SS and 31.5 ps at FF, and over
-70.2 ps across both clocks at SS, within the specification's 80 ps.
+In run r16 the core_clk registers and the nine macro clock pins spread over 56.7 ps at SS and 31.4 ps at
+FF, and over 70.1 ps across both clocks at SS, within the specification's 80 ps
+(``scripts/check_targets.py``).
 
 4. Resets
 =========
@@ -139,16 +139,16 @@ after a reset ends is accepted once the readies rise.
 The block is signed off with the external delays of the specification, given in the table below. Each
 counts from the mean clock arrival at the block's registers (section 3). Inputs are driven by
 BUFx2_ASAP7_75t_L, and every output drives 10 fF except the pilot ready, which drives 4 fF. The last two
-columns give the worst port slack of the routed block in its own flat timing (run r10, func mode), from
+columns give the worst port slack of the routed block in its own flat timing (run r16, func mode), from
 the Liberty check of section 8.4.
 
 ==========================  ========  ==========  ===========  ==============  =============
 Interface                   Clock     Input (ps)  Output (ps)  Setup, SS (ps)  Hold, FF (ps)
 ==========================  ========  ==========  ===========  ==============  =============
-Pilot stream and its ready  core_clk  400         400          249.2           10.2
-Estimate stream             core_clk              500          244.9           36.0
-Equalizer ready             core_clk  550                      177.1           23.1
-AXI4-Lite                   lite_clk  900         900          664.8           12.7
+Pilot stream and its ready  core_clk  400         400          329.5           13.9
+Estimate stream             core_clk              500          266.0           42.9
+Equalizer ready             core_clk  550                      194.4           26.7
+AXI4-Lite                   lite_clk  900         900          700.6           11.4
 Scan, shift mode            both      3,000       3,000
 ==========================  ========  ==========  ===========  ==============  =============
 
@@ -166,21 +166,21 @@ The block has one supply pair, VDD and VSS. The grid has followpin rails on M1 a
 and east of x 183.762 they stop at y 112.448, south of the notch. The top level connects to them from
 above.
 
-The figures of run r10's sign-off are given in the table below. They are estimates, because the nine
+The figures of run r16's sign-off are given in the table below. They are estimates, because the nine
 fakeram macros have typical-only views and their power is only what their Liberty and the specification's
 1.2 mW for each 256x64 and 2.0 mW for each 256x128 state.
 
 ==========================================  ===============================================
-Figure                                      Run r10 (estimate)
+Figure                                      Run r16 (estimate)
 ==========================================  ===============================================
-Power, bench workload, TT                   66.9 mW, of which 37.8 mW in the macros
-Static drop on VDD, fed at its M9 pins      1.26% of the supply (8.85 mV at a TRS macro)
-Static drop on VSS, fed at its M9 pins      1.30% of the supply (9.09 mV at bank 6)
+Power, bench workload, TT                   66.7 mW, of which 37.8 mW in the macros
+Static drop on VDD, fed at its M9 pins      1.31% of the supply (9.17 mV at a bank clock buffer)
+Static drop on VSS, fed at its M9 pins      1.37% of the supply (9.61 mV at a hold cell by the notch)
 ==========================================  ===============================================
 
 The specification's limit of 2% of the supply per rail is shared between the levels, because the drops
 of the block and of the grid above it add. The modem grid must therefore keep its own drop at the block's
-M9 pins within 0.74% on VDD and 0.70% on VSS, the part of the 2% that the estimate of run r10
+M9 pins within 0.69% on VDD and 0.63% on VSS, the part of the 2% that the estimate of run r16
 leaves.
 
 7. Scan
@@ -262,7 +262,7 @@ no load. A Liberty arc holds one delay table, so the early view must be read as 
 The arcs include the block's clock insertion delay. In a top level timed with ideal clocks, OpenSTA took
 the block's clock tree path delay out of its clock-to-output arcs, so the top level should time the block
 with propagated clocks, as the check below does. Only the functional mode is modelled. The shift mode is
-timed flat at sign-off, where run r10 had 966 ps of setup slack at SS.
+timed flat at sign-off, where run r16 had 967 ps of setup slack at SS.
 
 8.4 Liberty check
 -----------------
@@ -278,15 +278,16 @@ than 8 ps, or when it is timed on one side only. The 8 ps covers the wire from e
 block's first clock buffer, whose delay the lumped pin capacitance of a Liberty view cannot carry (about
 5 ps on core_clk in run r10).
 
-The results on a copy of run r10's final database are given in the table below. The difference is the
-slack in the top less the flat slack, over all 389 timed ports with a budget.
+The results on run r16's views (``make check-views``) are given in the table below. The difference is the
+slack in the top less the flat slack, over all 389 timed ports with a budget. Each column gives the range
+of the largest differences of the budget groups (``Worst diff`` in the check's report).
 
 ======  ===========  ===============  ===============  ======
 Corner  Port checks  Setup diff (ps)  Hold diff (ps)   Result
 ======  ===========  ===============  ===============  ======
-SS      778          -3.6 to +4.6     -3.8 to +4.9     pass
-TT      778          -3.6 to +4.6     -3.9 to +4.5     pass
-FF      778          -3.6 to +4.7     -4.0 to +4.4     pass
+SS      778          -3.4 to +4.3     -3.4 to +4.9     pass
+TT      778          -3.3 to +4.3     -3.5 to +4.4     pass
+FF      778          -3.3 to +4.4     -3.8 to +4.2     pass
 ======  ===========  ===============  ===============  ======
 
 The check was seen to fail on three bad inputs, given in the table below. The view written as before is

@@ -9,8 +9,8 @@ westerly_chest,exceptions,4
 westerly_chest,hold_slack_ns,0.005093
 westerly_chest,max_delays_ns,1
 westerly_chest,period_ns,1
-westerly_chest,power_mw,66.6688
-westerly_chest,setup_slack_ns,0.005261
+westerly_chest,power_mw,66.6695
+westerly_chest,setup_slack_ns,0.005247
 westerly_chest,synth_cells,136441
 westerly_chest,timed_endpoints,70716
-westerly_chest,wire_length_um,732291
+westerly_chest,wire_length_um,732879

@@ -1,0 +1,130 @@
+.. =============================================================================
+.. r16_clean_signoff.rst : the whole flow and sign-off from a clean checkout
+.. =============================================================================
+
+==================================================
+r16 Whole flow and sign-off from a clean checkout
+==================================================
+
+A fresh clone of main, with its own empty ``build/``, ran ``make`` from synthesis to GDS, ``make views``
+and ``make signoff``. The clone started at commit 1c96bb6 and was brought forward by ``git pull`` between
+stages, each time before the first stage whose input changed:
+
+===============  ================================================================  =====================
+Commit           Change                                                            Stages it reached
+===============  ================================================================  =====================
+1c96bb6          RTL of commit 17ecf59, flow of r11 with the Vt-swap fix of        synthesis to 5_3_eco,
+                 commit 17272bd                                                    first 5_4_eco_vt
+2ee6b43          Target report counts the macro clock pins (``flow/finish.tcl``)   6_final and after
+5b644aa          Vt swaps applied in a second session (``flow/eco_vt.tcl``)        5_4_eco_vt and after
+90c542c          Empty pending list                                                sign-off
+===============  ================================================================  =====================
+
+Each stage stamp is the content hash of the stage's inputs, and none of the later commits changed an input
+of a stage that had already run, so a clean checkout of 90c542c gives the same stamps. Synthesis to
+detailed placement ran at twelve threads, the tree at ten, global and detailed route at twelve, the ECO at
+fourteen and the stages after it at twelve: the counts of r11.
+
+1. Stages
+=========
+
+Every stage report up to the ECO's output equals r11's, line for line where compared: synthesis with the
+same 17,517 um2 of cells and 53.4% starting utilisation, 3.95 ps and 6.06 ps of setup slack after global
+and detailed placement, the same tree (3,429 endpoint hold cells, mean core_clk insertion 445.7 ps at SS),
+-32.19 ps at global route, no marker after detailed route and the same ECO (``runs/r11_second_full_pass.rst``,
+sections 1 to 4). Times on this machine, from the databases' write times:
+
+============================  ========
+Stage                         Minutes
+============================  ========
+Synthesis                     10
+Floorplan to scan replace     3
+Global placement              34
+Scan stitch, detail placement 3
+Clock tree                    32
+Global route                  21
+Detailed route                65
+Routed ECO                    35
+Vt swaps (second start)       10
+Final stage and GDS           6
+============================  ========
+
+2. The Vt-swap stage lost 32 wires again
+========================================
+
+The Vt-swap stage of commit 17272bd no longer ended the incremental global route, and it checks that no
+net loses its wires. On this run that check stopped the stage:
+
+.. code-block:: text
+
+   before Vt swaps: setup -2.8 ps (TNS -5.6), hold 5.1 ps, slew 0, capacitance 0
+   [INFO RSZ-0051] Resized 11 instances: 0 up, 0 up match, 0 down, 11 VT
+   Vt swaps: 11 cells
+   [ERROR FLW-0071] 32 nets lost their wires in the Vt swaps
+
+So the wires are not lost when the incremental route ends but while the resizer swaps: the global router,
+which the swaps need set up (without it the first swap crashed in ``GlobalRouter::addDirtyNet``), drops
+the wires of the nets that a swap marks dirty. The diagnosis of r11 was wrong in that point, and the
+check caught it on the full block before sign-off did.
+
+The fix (commit 5b644aa) splits the stage. The first session lets the resizer choose the swaps on the
+ECO's extraction and writes them to ``5_4_eco_vt.swaps``; a second session reads the routed block afresh,
+applies the list with ``dbInst swapMaster``, which leaves the wires alone, checks that each cell kept its
+footprint and every net its wires, and times the result:
+
+.. code-block:: text
+
+   Vt swaps chosen: 11 cells, listed in 5_4_eco_vt.swaps
+   Vt swaps applied: 11 cells
+   after Vt swaps: setup 5.2 ps (TNS 0.0), hold 5.1 ps, slew 0, capacitance 0
+
+The final stage then timed the block on its own extraction at ``worst slack max 5.25`` and
+``worst slack min 5.09``. The worst paths at SS and FF are in ``runs/r16_paths.txt``, the routed wires in
+``runs/r16_layout_routed.png`` and the units in ``doc/layout.png``.
+
+3. The project's own scripts
+============================
+
+``scripts/check_targets.py`` now reads the macros' clock pins from the final stage's target report and
+counts them in each clock's skew and in the skew across both clocks (commit 2ee6b43). Before the run it
+was seen to fail on edited reports: a macro 120 ps early failed core_clk and both-clock skew at SS, a
+missing macro line failed the macro pin count and a garbled line failed the report. On the final
+database:
+
+.. code-block:: text
+
+   PASS skew core_clk ss         56.7 ps over 16941 registers (376.9 to 433.6 ps, mean 406.6 ps) and 9 macro clock pins (405.9 to 415.1 ps)
+   PASS skew both ss             70.1 ps across core_clk and lite_clk, registers and macros, limit 80 ps
+   PASS skew core_clk ff         31.4 ps over 16941 registers (241.6 to 273.0 ps, mean 256.6 ps) and 9 macro clock pins (255.9 to 262.3 ps)
+   PASS skew both ff             31.4 ps across core_clk and lite_clk, registers and macros, limit 80 ps
+   PASS SLVT share               11782 of 141477 cells, 8.3%, limit 32%
+   PASS placed cells             141477 against the planned 154000 (135000 synthesised, 19000 added by the back end), -8.1%, limit +5%
+   PASS L core utilisation       55.1% of 50144 um2 (cells, taps and macros), repair limit 80%
+   PASS signal layers            0 signal nets above M7 []
+   TARGETS PASS: 0 failed
+
+4. CI on a clean clone
+======================
+
+``.ci/run`` ran on a second fresh clone of commit 1c96bb6 with an empty HOME, at the same time as the
+flow of this run (twelve threads), so the machine's 15 cores were oversubscribed while both placed. It
+passed (``rc=0``) in 3,665 s, 61 minutes, against the 20-minute aim. The function checks (lock, design,
+bench, coverage, mutants at four threads) ended after 443 s, beside the flow; the rest is the flow at ten
+threads, taken from the databases' write times:
+
+============================  ========
+Step                          Minutes
+============================  ========
+Synthesis                     17
+Floorplan to scan replace     3.5
+Global placement              33
+Scan stitch, early checks     2
+Detailed placement            1.5
+Early sign-off, floorplan and
+four-state checks             4
+============================  ========
+
+Synthesis and the timing-driven global placement of the full block take 50 of the 61 minutes; in this
+run's own flow, beside the CI and at twelve threads, the same two steps took 44. The 20-minute aim cannot be
+met while CI places the full-size block; the item stays open. The time was not measured on an idle
+machine.

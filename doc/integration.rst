@@ -190,18 +190,17 @@ The block has full scan with eight chains, shifted at 100 MHz with scan_en high 
 10.000 ns in phase. Chains 0 to 6 hold the core_clk flops and chain 7 the lite_clk flops, so no chain
 mixes clock domains. The kit's scan flop has only a QN output, and each QN drives the next scan input, so
 a chain inverts once per flop. The first stage of each reset synchronizer is kept out of the chains. The
-chain lengths of run r10 are given in the table below.
+chain lengths of run r16 are given in the table below.
 
 ==========  ==========  ==========
 Chains      Clock       Flops
 ==========  ==========  ==========
-0 to 2      core_clk    2,384 each
-3 to 6      core_clk    2,383 each
+0 to 6      core_clk    2,420 each
 7           lite_clk    110
 ==========  ==========  ==========
 
-A shift simulation of the final netlist of run r10 (``scripts/scan_shift_sim.py``) passed through all
-eight chains, 16,794 scan flops in 2,448 cycles. In functional mode scan_en must be held low, and the
+A shift simulation of the final netlist of run r16 (``scripts/scan_shift_sim.py``) passed through all
+eight chains, 17,050 scan flops in 2,484 cycles. In functional mode scan_en must be held low, and the
 chain ends are timed against the estimate stream's 500 ps budget.
 
 8. Hand-off views

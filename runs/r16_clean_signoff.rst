@@ -85,6 +85,15 @@ The final stage then timed the block on its own extraction at ``worst slack max 
 3. The project's own scripts
 ============================
 
+``make signoff`` ran them after the sign-off command, on the same files, and ended with status 0:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 8 chains, 17050 scan flops, 2484 cycles       (chains 0 to 6: 2420 flops, chain 7: 110)
+   XCHECK 6000 cycles, 22 pilot beats accepted, 168 estimate beats
+   PASS: no control output is X or Z after reset
+   TARGETS PASS: 0 failed
+
 ``scripts/check_targets.py`` now reads the macros' clock pins from the final stage's target report and
 counts them in each clock's skew and in the skew across both clocks (commit 2ee6b43). Before the run it
 was seen to fail on edited reports: a macro 120 ps early failed core_clk and both-clock skew at SS, a
@@ -128,3 +137,67 @@ Synthesis and the timing-driven global placement of the full block take 50 of th
 run's own flow, beside the CI and at twelve threads, the same two steps took 44. The 20-minute aim cannot be
 met while CI places the full-size block; the item stays open. The time was not measured on an idle
 machine.
+
+5. Sign-off
+===========
+
+``make -j6 views THREADS=2`` wrote the views in three minutes, and ``make signoff SIGNOFF_CORES=14
+THREADS=12`` ran ``signoff run signoff/westerly_chest.toml --record -j 14`` in 78 minutes, with an
+empty pending list. The clone lies outside the project's parent folder, so the command found no locked
+limits beside it and gave lock N/A; the release run (section 6) compared them. The check lines are the
+command's own:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 72 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 104 s
+   PASS  structure    7 of 7 items passed, 115 s
+   PASS  design       14 of 14 items passed, 144 s
+   PASS  coverage     3 of 3 items passed, 171 s
+   PASS  crossings    4 of 4 items passed, 328 s
+   PASS  mutants      2 of 2 items passed, 344 s
+   PASS  equiv        6 of 6 items passed, 349 s
+   PASS  gatesim      24 of 24 items passed, 767 s
+   PASS  placement    4 of 4 items passed, 1266 s
+   PASS  grid         7 of 7 items passed, 1440 s
+   PASS  lvs          7 of 7 items passed, 1632 s
+   PASS  drc          3 of 3 items passed, 1782 s
+   PASS  rtl          7 of 7 items passed, 1862 s
+   PASS  electrical   13 of 13 items passed, 2177 s
+   PASS  parasitics   3 of 3 items passed, 2180 s
+   PASS  slack        36 of 36 items passed, 2188 s
+   PASS  macros       11 of 11 items passed, 2190 s
+   PASS  power        4 of 4 items passed, 2192 s
+   PASS  corners      11 of 11 items passed, 2192 s
+   PASS  exceptions   3 of 3 items passed, 2928 s
+   PASS  clocks       16 of 16 items passed, 2930 s
+   PASS  constrained  19 of 19 items passed, 2930 s
+   PASS  sdc          21 of 21 items passed, 2930 s
+   PASS  ir           2 of 2 items passed, 3586 s
+   PASS  routing      6 of 6 items passed, 4694 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS westerly_chest: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Items of the report against r11:
+
+.. code-block:: text
+
+   opens       0 of 142401 signal nets open                        (r11: 32)
+   lvs opens   0 of 142403 nets open                               (r11: 32)
+   setup/func/SS  0.005247 ns, u_trs_correlator.stored_re[0][1]$_DFF_P_/QN to u_trs_correlator.partial[0][118]$_DFF_P_/D
+   hold/func/SS   0.005093 ns, u_regs.ack_rdata[18]$_DFF_P_/QN to u_axil_port.s_axil_rdata[18]$_SDFF_PP0_/D
+   hold/func/FF   0.005107 ns, u_trs_correlator.pair_high_re[0][44]$_DFF_P_/QN to u_trs_correlator.sum_re[0][60]$_DFF_P_/D
+   drop/VDD    1.3099 % (at most 2), 9.17 mV at clkbuf_3_0_0_u_estimate_banks.write_data_clk (211.356, 46.17)
+   drop/VSS    1.3734 % (at most 2), 9.61 mV at hold_endpoint_320915024 (269.73, 113.4)
+   total       66.67 mW on the run case=workload,seed=1, mode func, corner TT
+   mutants     28 of 30 caught; control 17 of 20 caught (survivors 10, 26, 102, 103, 105, as in r11)
+
+``make check-views THREADS=1`` ran beside it on the same views: the Liberty check passed at SS, TT and
+FF, 778 port checks of 389 ports each within 8 ps (setup differences -3.4 to +4.4 ps, hold -3.8 to
++4.9 ps over the budget groups).

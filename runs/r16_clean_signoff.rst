@@ -201,3 +201,10 @@ Items of the report against r11:
 ``make check-views THREADS=1`` ran beside it on the same views: the Liberty check passed at SS, TT and
 FF, 778 port checks of 389 ports each within 8 ps (setup differences -3.4 to +4.4 ps, hold -3.8 to
 +4.9 ps over the budget groups).
+
+6. Release run
+==============
+
+``signoff run signoff/westerly_chest.toml --release -j 14 --out build/signoff/release`` on r16's build,
+from a fresh clone of commit 0a57be3 (the sign-off figures committed), ended in SIGNOFF PASS with 29
+checks passed, lock and record among them (``runs/release_1.0.rst``).

@@ -16,3 +16,4 @@ r13_planned_size,synthesis of r11 counted by unit against r10,not timed,not time
 r14_unit_positions,unit positions of the r10 and r11 placements,+0.006 (r11 placement),0.0,+0.0098,not routed,not routed,26561
 r11_second_full_pass,GDS and a whole signoff run (SIGNOFF FAIL: routing lvs parasitics on 32 open nets),+0.0053,0.0,+0.0051,0,0 router markers; signoff drc passes; 32 open nets,27651
 r16_clean_signoff,GDS views and make signoff from a clean checkout (SIGNOFF PASS),+0.0052,0.0,+0.0051,0,0 router markers; signoff drc lvs and routing pass,27651
+release_1.0,signoff run --release on the r16 build (SIGNOFF PASS 29 checks),+0.0052,0.0,+0.0051,0,0 router markers; signoff drc lvs and routing pass,27651

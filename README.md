@@ -5,8 +5,8 @@ single-frequency network, hardened as one flat ASAP7 block at 1.0 GHz with nine 
 L-shaped outline. It finds the two Doppler clusters from the TRS, solves a two-cluster least-squares fit at
 the DMRS symbols, and sends Wiener-interpolated, re-rotated estimates for up to 69 PRBs and four antennas to
 the equalizer. The block is **signed off**: in run r16, `make signoff` from a clean checkout ended in
-SIGNOFF PASS (27 checks passed, none failed), and the project's own sign-off scripts passed on the same
-layout (see State for the release run).
+SIGNOFF PASS (27 checks passed, none failed), the project's own sign-off scripts passed on the same
+layout, and the release run (`signoff run --release`) passed too: release 1.0 (`runs/release_1.0.rst`).
 
 ![Run r16 by unit: the L outline and notch, the nine macros, cells coloured by top-level unit, pins by interface](doc/layout.png)
 
@@ -109,10 +109,11 @@ Closed in run r16 (`runs/r16_clean_signoff.rst`), from a clean checkout:
   checks each within 8 ps).
 - The planned size is corrected to the measured one (specification, section 4.5), and DR-7 and DR-8 are
   decided from runs (r13, r14).
+- Release 1.0: `signoff run signoff/westerly_chest.toml --release` on r16's build, from a fresh clone of
+  commit 0a57be3, ended in SIGNOFF PASS with 29 checks passed, lock and record among them
+  (`runs/release_1.0.rst`).
 
 Open:
-- Release 1.0: `signoff run signoff/westerly_chest.toml --release` is running on r16's build from a clean
-  clone of 0a57be3 and has not ended at this commit.
 - `make ci` took 61 minutes on a clean clone (r16, section 4), run beside the r16 flow on the same 15
   cores, against the 20-minute aim. Synthesis and timing-driven global placement of the full block take
   50 of them; the aim cannot be met while CI places the full-size block. Not measured on an idle machine.

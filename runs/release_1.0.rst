@@ -75,10 +75,11 @@ margins, and estimates that rest on the typical-only SRAM views.
 4. Release run
 ==============
 
-The release run ran on a fresh clone of commit 0a57be3 beside the project's checkout, whose ``build/``
-was a link to r16's build, with ``--out build/signoff/release``. It took 80 minutes. Beside the locked
-limits it found the copy in ``signoff/`` equal (lock), and the run's figures within 2% of
-``runs/signoff.csv`` (record). The check lines are the command's own:
+The release run ran in a fresh clone of commit 0a57be3, placed beside the project's checkout so that the
+command finds the locked limits, with its ``build/`` a link to r16's build and ``--out
+build/signoff/release``. It took 80 minutes. It found the copy of the locked limits in ``signoff/``
+equal to them (lock) and the run's figures within 2% of ``runs/signoff.csv`` (record). The check lines
+are the command's own:
 
 .. code-block:: text
 

@@ -43,6 +43,25 @@ figure.
 | Outline | die at most 63,400 um2 | 63,326 um2, fixed at 306.99 x 206.28 um | met |
 | Macro area | at least 7,700 um2 | 7,725 um2 | met |
 
+Bench runs against the reference model in run r16 (sign-off bench on the RTL and gatesim on the final
+netlist, four starts each; the synthesised netlist gives the same figures; the full tables, with the
+commit of the sources, are in `doc/bench_results.rst`, written by `scripts/bench_table.py`):
+
+| Case | Beats compared | Mismatches, RTL | Mismatches, final netlist (4 starts) | Cycles | Throughput |
+|---|---|---|---|---|---|
+| workload | 34,776 | 0 | 0 | 174,941 | 100.00% |
+| registers | 1,344 | 0 | 0 | 23,309 |  |
+| prb1_dmrs4 | 1,008 | 0 | 0 | 18,299 |  |
+| prb69_dmrs1 | 11,592 | 0 | 0 | 58,723 |  |
+| handshake | 2,016 | 0 | 0 | 17,551 |  |
+| dmrs_first | 2,688 | 0 | 0 | 20,323 |  |
+| singular | 3,696 | 0 | 0 | 30,335 |  |
+| trs_burst | 7,728 | 0 | 0 | 75,449 |  |
+| config_mid | 3,360 | 0 | 0 | 36,135 |  |
+| buffers | 5,376 | 0 | 0 | 35,803 |  |
+| resets | 4,542 | 0 | 0 | 33,471 |  |
+| malformed | 4,704 | 0 | 0 | 26,695 |  |
+
 The requirements estimated about 48,000 placed cells. The plan was corrected to the measured size once
 the RTL was frozen: 135,000 synthesised cells at LANES = 1, the lowest setting, and about 154,000 placed
 (specification, section 4.5). One lane's forty 12x16 products are about 69,000 cells of it.

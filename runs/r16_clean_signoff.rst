@@ -135,8 +135,11 @@ four-state checks             4
 
 Synthesis and the timing-driven global placement of the full block take 50 of the 61 minutes; in this
 run's own flow, beside the CI and at twelve threads, the same two steps took 44. The 20-minute aim cannot be
-met while CI places the full-size block; the item stays open. The time was not measured on an idle
-machine.
+met while CI places the full-size block; the item stays open. That run shared the machine with the flow.
+
+A second CI run, on a fresh clone of commit 237c848 with an empty HOME and nothing else running on the
+machine, passed (rc=0) in 3214 s, 54 minutes. Synthesis took 17 minutes beside the
+function checks, and global placement 29. The 20-minute aim stays unmet for the reason above.
 
 5. Sign-off
 ===========

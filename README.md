@@ -135,7 +135,8 @@ Closed in run r16 (`runs/r16_clean_signoff.rst`), from a clean checkout:
 Open:
 - `make ci` took 61 minutes on a clean clone (r16, section 4), run beside the r16 flow on the same 15
   cores, against the 20-minute aim. Synthesis and timing-driven global placement of the full block take
-  50 of them; the aim cannot be met while CI places the full-size block. Not measured on an idle machine.
+  50 of them; the aim cannot be met while CI places the full-size block. On an otherwise idle machine a
+  second clean clone (commit 237c848) passed (rc=0) in 54 minutes.
 - The five surviving mutants of the sign-off draw (numbers 10, 26, 102, 103 and 105) have no test that
   catches them; `runs/r12_mutant_tests.rst` argues each equivalent at the ports. That argument is
   reasoning, not a proof.

@@ -8,13 +8,12 @@ SHELL        := /bin/bash
 
 RUN          ?= main
 DESIGN_JSON  ?= design.json
-THREADS      ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 
 BUILD        := build/flow/$(RUN)
 ORFS_WORK    := $(CURDIR)/$(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/westerly_chest/base
-OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD     := openroad -no_init -no_splash -exit -threads
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 RTL_FILES    = $(shell python3 -c "import json, glob; d = json.load(open('$(DESIGN_JSON)')); \
@@ -28,6 +27,29 @@ FORCE:
 
 help:
 	@echo "make synth | floorplan | place | ci-place | clean   [RUN=name] [DESIGN_JSON=file]"
+
+# ==============================================================================
+# Thread counts
+# ==============================================================================
+# Placement, the tree and the router give other results at another count, so
+# every stage runs at a fixed one and a run repeats exactly. The CI build runs
+# at its own count beside the function checks.
+
+ifeq ($(RUN),ci)
+SYNTH_THREADS  := 10
+PLACE_THREADS  := 10
+CTS_THREADS    := 10
+ROUTE_THREADS  := 10
+ECO_THREADS    := 10
+FINISH_THREADS := 10
+else
+SYNTH_THREADS  := 12
+PLACE_THREADS  := 12
+CTS_THREADS    := 10
+ROUTE_THREADS  := 12
+ECO_THREADS    := 14
+FINISH_THREADS := 12
+endif
 
 # ==============================================================================
 # Content stamps
@@ -52,7 +74,7 @@ $(BUILD)/1_synth.odb: $(BUILD)/1_synth.inputs
 	rm -rf $(ORFS_WORK)
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
-	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" synth
+	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(SYNTH_THREADS) DONT_USE_CELLS="$(DONT_USE)" synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
@@ -61,7 +83,7 @@ synth: $(BUILD)/1_synth.odb
 # ==============================================================================
 # Own stages
 # ==============================================================================
-# stage NAME, previous database, script, extra inputs
+# stage NAME, previous database, script, extra inputs, threads
 
 define stage
 $(BUILD)/$(1).inputs: $(BUILD)/$(2).odb flow/$(3).tcl $(FLOW_TCL) $(4) FORCE
@@ -69,18 +91,18 @@ $(BUILD)/$(1).inputs: $(BUILD)/$(2).odb flow/$(3).tcl $(FLOW_TCL) $(4) FORCE
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
 	INPUT_DB=$(BUILD)/$(2).odb OUTPUT_DB=$$@ RUN_DIR=$(BUILD) \
-	  $(OPENROAD) flow/$(3).tcl > $(BUILD)/$(1).log 2>&1 \
+	  $(OPENROAD) $(5) flow/$(3).tcl > $(BUILD)/$(1).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1).log; exit 1; }
 endef
 
-$(eval $(call stage,2_1_floorplan,1_synth,floorplan,))
-$(eval $(call stage,2_2_macros,2_1_floorplan,macros,))
-$(eval $(call stage,2_3_pins,2_2_macros,pins,))
-$(eval $(call stage,2_4_power,2_3_pins,power,))
-$(eval $(call stage,2_5_scan_replace,2_4_power,scan_replace,))
-$(eval $(call stage,3_1_global_place,2_5_scan_replace,global_place,$(SDC)))
-$(eval $(call stage,3_2_scan_stitch,3_1_global_place,scan_stitch,))
-$(eval $(call stage,3_3_detail_place,3_2_scan_stitch,detail_place,$(SDC)))
+$(eval $(call stage,2_1_floorplan,1_synth,floorplan,,$(PLACE_THREADS)))
+$(eval $(call stage,2_2_macros,2_1_floorplan,macros,,$(PLACE_THREADS)))
+$(eval $(call stage,2_3_pins,2_2_macros,pins,,$(PLACE_THREADS)))
+$(eval $(call stage,2_4_power,2_3_pins,power,,$(PLACE_THREADS)))
+$(eval $(call stage,2_5_scan_replace,2_4_power,scan_replace,,$(PLACE_THREADS)))
+$(eval $(call stage,3_1_global_place,2_5_scan_replace,global_place,$(SDC),$(PLACE_THREADS)))
+$(eval $(call stage,3_2_scan_stitch,3_1_global_place,scan_stitch,,$(PLACE_THREADS)))
+$(eval $(call stage,3_3_detail_place,3_2_scan_stitch,detail_place,$(SDC),$(PLACE_THREADS)))
 
 floorplan: $(BUILD)/2_5_scan_replace.odb
 
@@ -95,7 +117,7 @@ CHECKED_DB := $(BUILD)/3_2_scan_stitch.odb
 $(BUILD)/ci_checks.done: $(CHECKED_DB) flow/ci_checks.tcl $(FLOW_TCL) $(SDC)
 	for mode in func shift; do \
 	  SIGNOFF_MODE=$$mode INPUT_DB=$(CHECKED_DB) RUN_DIR=$(BUILD) \
-	    $(OPENROAD) flow/ci_checks.tcl > $(BUILD)/ci_checks_$$mode.log 2>&1 \
+	    $(OPENROAD) $(PLACE_THREADS) flow/ci_checks.tcl > $(BUILD)/ci_checks_$$mode.log 2>&1 \
 	    || { tail -30 $(BUILD)/ci_checks_$$mode.log; exit 1; }; \
 	done
 	touch $@
@@ -105,15 +127,14 @@ ci-place: $(BUILD)/ci_checks.done $(BUILD)/3_3_detail_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/3_3_detail_place.odb
 
 # Function checks on the sources: lock, design, bench, coverage and mutants
-BENCH_THREADS ?= 4
-CI_THREADS    ?= 10
+BENCH_THREADS := 4
 
 bench:
 	signoff run signoff/westerly_chest.toml --only lock,design,bench,coverage,mutants -j $(BENCH_THREADS) \
 	  --out build/signoff/ci_function
 
 ci-flow:
-	$(MAKE) ci-place RUN=ci THREADS=$(CI_THREADS)
+	$(MAKE) ci-place RUN=ci
 
 # Four-state simulation in Icarus: no control output unknown after reset
 xcheck:

@@ -5,8 +5,7 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BACKEND_TCL  := flow/backend_settings.tcl
 VIEW_DIR     := $(BUILD)/views
-# Cores for signoff run; the flow stages use THREADS.
-SIGNOFF_CORES ?= 14
+SIGNOFF_CORES := 14
 
 .PHONY: cts route finish gds views check-views picture signoff
 
@@ -14,12 +13,12 @@ SIGNOFF_CORES ?= 14
 # Stages
 # ==============================================================================
 
-$(eval $(call stage,4_1_cts,3_3_detail_place,cts,$(SDC) $(BACKEND_TCL) flow/scan_reorder.tcl))
-$(eval $(call stage,5_1_global_route,4_1_cts,global_route,$(SDC) $(BACKEND_TCL)))
-$(eval $(call stage,5_2_detail_route,5_1_global_route,detail_route,$(BACKEND_TCL)))
-$(eval $(call stage,5_3_eco,5_2_detail_route,eco,$(SDC) $(BACKEND_TCL)))
-$(eval $(call stage,5_4_eco_vt,5_3_eco,eco_vt,$(SDC) $(BACKEND_TCL) $(BUILD)/5_3_eco.spef))
-$(eval $(call stage,6_final,5_4_eco_vt,finish,$(SDC) $(BACKEND_TCL)))
+$(eval $(call stage,4_1_cts,3_3_detail_place,cts,$(SDC) $(BACKEND_TCL) flow/scan_reorder.tcl,$(CTS_THREADS)))
+$(eval $(call stage,5_1_global_route,4_1_cts,global_route,$(SDC) $(BACKEND_TCL),$(ROUTE_THREADS)))
+$(eval $(call stage,5_2_detail_route,5_1_global_route,detail_route,$(BACKEND_TCL),$(ROUTE_THREADS)))
+$(eval $(call stage,5_3_eco,5_2_detail_route,eco,$(SDC) $(BACKEND_TCL),$(ECO_THREADS)))
+$(eval $(call stage,5_4_eco_vt,5_3_eco,eco_vt,$(SDC) $(BACKEND_TCL) $(BUILD)/5_3_eco.spef,$(FINISH_THREADS)))
+$(eval $(call stage,6_final,5_4_eco_vt,finish,$(SDC) $(BACKEND_TCL),$(FINISH_THREADS)))
 
 $(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb ;
 
@@ -75,7 +74,7 @@ VIEW_FILES   := $(VIEW_DIR)/westerly_chest.gds $(VIEW_DIR)/westerly_chest.lef $(
                 $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/westerly_chest_$(corner).lib $(VIEW_DIR)/westerly_chest_$(corner)_min.lib) \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/westerly_chest_$(corner).spef) \
                 $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/westerly_chest_$(mode).sdc)
-VIEW_SESSION := VIEW_DIR=$(VIEW_DIR) INPUT_DB=$(BUILD)/6_final.odb RUN_DIR=$(BUILD) $(OPENROAD) flow/views.tcl
+VIEW_SESSION := VIEW_DIR=$(VIEW_DIR) INPUT_DB=$(BUILD)/6_final.odb RUN_DIR=$(BUILD) $(OPENROAD) $(FINISH_THREADS) flow/views.tcl
 
 $(VIEW_DIR)/views.inputs: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(FLOW_TCL) $(BACKEND_TCL) $(SDC) FORCE
 	$(hash_inputs)
@@ -123,7 +122,7 @@ $(VIEW_DIR)/check.inputs: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_
 	$(hash_inputs)
 
 $(VIEW_DIR)/flat_ports_%.txt: $(VIEW_DIR)/check.inputs
-	python3 scripts/check_liberty.py flat $(BUILD) $* $@ --threads $(THREADS)
+	python3 scripts/check_liberty.py flat $(BUILD) $* $@ --threads $(FINISH_THREADS)
 
 $(VIEW_DIR)/liberty_check_%.rpt: $(VIEW_DIR)/westerly_chest_%.lib $(VIEW_DIR)/westerly_chest_%_min.lib $(VIEW_DIR)/flat_ports_%.txt
 	python3 scripts/check_liberty.py model $< $* $(VIEW_DIR)/flat_ports_$*.txt $(BUILD)/6_final.v $@

@@ -56,7 +56,6 @@ module wc_lane
   logic                    output_last;
   logic [1:0]              antenna;
   logic [WINDOW-1:0][63:0] row;
-  logic [1:0][3:0][63:0]   pilot;
   logic [3:0][3:0][23:0]   tone_taps;
 
   always_ff @(posedge clk) begin
@@ -91,6 +90,8 @@ module wc_lane
   // A lane after the first may be one tone ahead of the group. Its window
   // then starts one pilot later when that tone opens a new pair, and its taps
   // come from the next tone.
+  logic [3:0][63:0] pilot_row;
+
   if (LANE_INDEX > 0) begin : g_ahead
     logic [4:0] symbol_sum;
     logic       symbol_wrap;
@@ -114,13 +115,7 @@ module wc_lane
       end
     end
 
-    for (genvar copy = 0; copy < 2; copy++) begin : g_pilot
-      (* keep *)
-      always_ff @(posedge clk) begin
-        pilot[copy] <= fetch_offset ? row[4:1] : row[3:0];
-      end
-    end
-
+    assign pilot_row = fetch_offset ? row[4:1] : row[3:0];
     assign tone_taps = position_taps[fetch_next_tone];
   end
   else begin : g_first
@@ -129,24 +124,89 @@ module wc_lane
         issue_symbol <= group_symbol;
     end
 
-    for (genvar copy = 0; copy < 2; copy++) begin : g_pilot
-      (* keep *)
-      always_ff @(posedge clk) begin
-        pilot[copy] <= row;
+    assign pilot_row = row;
+    assign tone_taps = position_taps[0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Three-product form
+  // ---------------------------------------------------------------------------
+  // A complex product (a + jb)(c + jd) is taken as k1 = c(a + b),
+  // k2 = a(d - c) and k3 = b(c + d), with ac - bd = k1 - k3 and
+  // ad + bc = k1 + k2. The sums a + b, d - c and c + d are formed ahead of
+  // the operand registers, so each operand register feeds one multiplier.
+  // Every term fits 29 bits, so all sums may wrap there.
+  function automatic logic signed [16:0] operand_sum(input logic [15:0] a, input logic [15:0] b);
+    return 17'(signed'(a)) + 17'(signed'(b));
+  endfunction
+
+  function automatic logic signed [12:0] weight_difference(input logic [23:0] weight);
+    return 13'(signed'(weight[23:12])) - 13'(signed'(weight[11:0]));
+  endfunction
+
+  function automatic logic signed [12:0] weight_sum(input logic [23:0] weight);
+    return 13'(signed'(weight[11:0])) + 13'(signed'(weight[23:12]));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Booth products in carry-save form
+  // ---------------------------------------------------------------------------
+  // Radix-4 digit i of the 13-bit weight scales the sample by -2 to 2. A
+  // negative partial product is inverted and its +1 goes into a word of its
+  // own. The eight words are reduced to a sum and a carry word, which are
+  // registered and added in the term stage, so the carry-propagate add
+  // leaves the product stage.
+  function automatic logic [1:0][28:0] compress(input logic [28:0] x, input logic [28:0] y, input logic [28:0] z);
+    compress[0] = x ^ y ^ z;
+    compress[1] = ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  function automatic logic [1:0][28:0] booth_product(input logic signed [16:0] sample, input logic signed [12:0] weight);
+    logic [14:0]      bits;
+    logic [18:0]      magnitude;
+    logic [7:0][28:0] partial;
+    logic [1:0][28:0] level1_a, level1_b, level2_a, level2_b, level3;
+    bits       = {weight[12], weight, 1'b0};
+    partial[7] = '0;
+    for (int digit = 0; digit < 7; digit++) begin
+      magnitude = (bits[2*digit+1] ^ bits[2*digit]) ? 19'(sample) :
+                  (bits[2*digit+2] ^ bits[2*digit+1]) ? 19'(sample) << 1 : 19'd0;
+      partial[digit] = (29'(signed'(magnitude)) ^ {29{bits[2*digit+2]}}) << (2 * digit);
+      partial[7][2*digit] = bits[2*digit+2];
+    end
+    level1_a = compress(partial[0], partial[1], partial[2]);
+    level1_b = compress(partial[3], partial[4], partial[5]);
+    level2_a = compress(level1_a[0], level1_a[1], level1_b[0]);
+    level2_b = compress(level1_b[1], partial[6], partial[7]);
+    level3   = compress(level2_a[0], level2_a[1], level2_b[0]);
+    return compress(level3[0], level3[1], level2_b[1]);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Pilot operands
+  // ---------------------------------------------------------------------------
+  // Index order: cluster, tap
+  logic signed [15:0] pilot_re  [2][4];
+  logic signed [15:0] pilot_im  [2][4];
+  logic signed [16:0] pilot_sum [2][4];
+
+  always_ff @(posedge clk) begin
+    for (int cluster = 0; cluster < 2; cluster++) begin
+      for (int tap = 0; tap < WIENER_TAPS; tap++) begin
+        pilot_re[cluster][tap]  <= pilot_row[tap][32*cluster +: 16];
+        pilot_im[cluster][tap]  <= pilot_row[tap][32*cluster+16 +: 16];
+        pilot_sum[cluster][tap] <= operand_sum(pilot_row[tap][32*cluster +: 16], pilot_row[tap][32*cluster+16 +: 16]);
       end
     end
-
-    assign tone_taps = position_taps[0];
   end
 
   // ---------------------------------------------------------------------------
   // Wiener taps, held for lane cycles 4 to 7
   // ---------------------------------------------------------------------------
-  // Copy k of the taps feeds the products with pilot part k, and copy k of the
-  // pilots those with tap part k. Each copy carries keep so that synthesis
-  // does not merge it back into one register with twice the fan-out.
-  logic [1:0][1:0][3:0][23:0] taps;
-  logic                       taps_clk;
+  logic signed [11:0] tap_re         [2][4];
+  logic signed [12:0] tap_difference [2][4];
+  logic signed [12:0] tap_sum_re_im  [2][4];
+  logic               taps_clk;
 
   wc_clock_gate u_taps_gate (
     .clk         (clk),
@@ -155,57 +215,28 @@ module wc_lane
     .gated_clk   (taps_clk)
   );
 
-  (* keep *)
   always_ff @(posedge taps_clk) begin
-    taps[0][0] <= tone_taps[fetch_set[0]];
-    taps[0][1] <= tone_taps[fetch_set[1]];
+    for (int cluster = 0; cluster < 2; cluster++) begin
+      for (int tap = 0; tap < WIENER_TAPS; tap++) begin
+        tap_re[cluster][tap]         <= tone_taps[fetch_set[cluster]][tap][11:0];
+        tap_difference[cluster][tap] <= weight_difference(tone_taps[fetch_set[cluster]][tap]);
+        tap_sum_re_im[cluster][tap]  <= weight_sum(tone_taps[fetch_set[cluster]][tap]);
+      end
+    end
   end
 
-  (* keep *)
-  always_ff @(posedge taps_clk) begin
-    taps[1][0] <= tone_taps[fetch_set[0]];
-    taps[1][1] <= tone_taps[fetch_set[1]];
-  end
-
   // ---------------------------------------------------------------------------
-  // Split multiply
+  // Tap products
   // ---------------------------------------------------------------------------
-  // A 12x16 product is taken as two 12x8 partial products, the upper one
-  // signed and the lower one unsigned in the sample, and added a stage later.
-  function automatic logic signed [19:0] product_high(input logic [11:0] weight, input logic [7:0] sample_byte);
-    return 20'(signed'(weight)) * 20'(signed'(sample_byte));
-  endfunction
-
-  function automatic logic signed [19:0] product_low(input logic [11:0] weight, input logic [7:0] sample_byte);
-    return 20'(signed'(weight)) * 20'(signed'({1'b0, sample_byte}));
-  endfunction
-
-  // (p - q) and (p + q) for two split products p and q
-  function automatic logic signed [28:0] split_difference(input logic signed [19:0] p_high, p_low, q_high, q_low);
-    return (29'(p_high) <<< 8) + 29'(p_low) - (29'(q_high) <<< 8) - 29'(q_low);
-  endfunction
-
-  function automatic logic signed [28:0] split_sum(input logic signed [19:0] p_high, p_low, q_high, q_low);
-    return (29'(p_high) <<< 8) + 29'(p_low) + (29'(q_high) <<< 8) + 29'(q_low);
-  endfunction
-
-  // ---------------------------------------------------------------------------
-  // Tap partial products
-  // ---------------------------------------------------------------------------
-  // Index order: cluster, tap, tap part, pilot part, half
-  logic signed [19:0] tap_partial [2][4][2][2][2];
+  // Index order: cluster, tap, product k1 to k3
+  logic [1:0][28:0] tap_product [2][4][3];
 
   always_ff @(posedge clk) begin
     for (int cluster = 0; cluster < 2; cluster++) begin
       for (int tap = 0; tap < WIENER_TAPS; tap++) begin
-        for (int weight_part = 0; weight_part < 2; weight_part++) begin
-          for (int sample_part = 0; sample_part < 2; sample_part++) begin
-            tap_partial[cluster][tap][weight_part][sample_part][1] <= product_high(taps[sample_part][cluster][tap][12*weight_part +: 12],
-                                                                                  pilot[weight_part][tap][32*cluster+16*sample_part+8 +: 8]);
-            tap_partial[cluster][tap][weight_part][sample_part][0] <= product_low(taps[sample_part][cluster][tap][12*weight_part +: 12],
-                                                                                 pilot[weight_part][tap][32*cluster+16*sample_part +: 8]);
-          end
-        end
+        tap_product[cluster][tap][0] <= booth_product(pilot_sum[cluster][tap], 13'(tap_re[cluster][tap]));
+        tap_product[cluster][tap][1] <= booth_product(17'(pilot_re[cluster][tap]), tap_difference[cluster][tap]);
+        tap_product[cluster][tap][2] <= booth_product(17'(pilot_im[cluster][tap]), tap_sum_re_im[cluster][tap]);
       end
     end
   end
@@ -218,10 +249,10 @@ module wc_lane
   always_ff @(posedge clk) begin
     for (int cluster = 0; cluster < 2; cluster++) begin
       for (int tap = 0; tap < WIENER_TAPS; tap++) begin
-        tap_term[cluster][tap][0] <= split_difference(tap_partial[cluster][tap][0][0][1], tap_partial[cluster][tap][0][0][0],
-                                                      tap_partial[cluster][tap][1][1][1], tap_partial[cluster][tap][1][1][0]);
-        tap_term[cluster][tap][1] <= split_sum(tap_partial[cluster][tap][0][1][1], tap_partial[cluster][tap][0][1][0],
-                                               tap_partial[cluster][tap][1][0][1], tap_partial[cluster][tap][1][0][0]);
+        tap_term[cluster][tap][0] <= tap_product[cluster][tap][0][0] + tap_product[cluster][tap][0][1]
+                                   - tap_product[cluster][tap][2][0] - tap_product[cluster][tap][2][1];
+        tap_term[cluster][tap][1] <= tap_product[cluster][tap][0][0] + tap_product[cluster][tap][0][1]
+                                   + tap_product[cluster][tap][1][0] + tap_product[cluster][tap][1][1];
       end
     end
   end
@@ -251,24 +282,25 @@ module wc_lane
       return value[22] ? 16'h8000 : 16'h7fff;
   endfunction
 
-  // Copy k feeds the rotation products with phasor part k.
-  logic [1:0][1:0][31:0] tap_estimate;
+  logic [1:0][15:0]   estimate_re;
+  logic [1:0][15:0]   estimate_im;
+  logic signed [16:0] estimate_sum [2];
 
-  for (genvar copy = 0; copy < 2; copy++) begin : g_estimate
-    (* keep *)
-    always_ff @(posedge clk) begin
-      for (int cluster = 0; cluster < 2; cluster++) begin
-        tap_estimate[copy][cluster] <= {narrow(tap_sum[cluster][1][30:8]), narrow(tap_sum[cluster][0][30:8])};
-      end
+  always_ff @(posedge clk) begin
+    for (int cluster = 0; cluster < 2; cluster++) begin
+      estimate_re[cluster]  <= narrow(tap_sum[cluster][0][30:8]);
+      estimate_im[cluster]  <= narrow(tap_sum[cluster][1][30:8]);
+      estimate_sum[cluster] <= operand_sum(narrow(tap_sum[cluster][0][30:8]), narrow(tap_sum[cluster][1][30:8]));
     end
   end
 
   // ---------------------------------------------------------------------------
   // Phasors, held for lane cycles 8 to 11
   // ---------------------------------------------------------------------------
-  // Copy k feeds the rotation products with estimate part k.
-  logic [1:0][1:0][23:0] rotation;
-  logic                  rotation_clk;
+  logic signed [11:0] rotation_re         [2];
+  logic signed [12:0] rotation_difference [2];
+  logic signed [12:0] rotation_sum_re_im  [2];
+  logic               rotation_clk;
 
   wc_clock_gate u_rotation_gate (
     .clk         (clk),
@@ -277,34 +309,25 @@ module wc_lane
     .gated_clk   (rotation_clk)
   );
 
-  (* keep *)
   always_ff @(posedge rotation_clk) begin
-    rotation[0][0] <= phasors[0][rotate_symbol];
-    rotation[0][1] <= phasors[1][rotate_symbol];
-  end
-
-  (* keep *)
-  always_ff @(posedge rotation_clk) begin
-    rotation[1][0] <= phasors[0][rotate_symbol];
-    rotation[1][1] <= phasors[1][rotate_symbol];
+    for (int cluster = 0; cluster < 2; cluster++) begin
+      rotation_re[cluster]         <= phasors[cluster][rotate_symbol][11:0];
+      rotation_difference[cluster] <= weight_difference(phasors[cluster][rotate_symbol]);
+      rotation_sum_re_im[cluster]  <= weight_sum(phasors[cluster][rotate_symbol]);
+    end
   end
 
   // ---------------------------------------------------------------------------
-  // Rotation partial products
+  // Rotation products
   // ---------------------------------------------------------------------------
-  // Index order: cluster, phasor part, estimate part, half
-  logic signed [19:0] rotation_partial [2][2][2][2];
+  // Index order: cluster, product k1 to k3
+  logic [1:0][28:0] rotation_product [2][3];
 
   always_ff @(posedge clk) begin
     for (int cluster = 0; cluster < 2; cluster++) begin
-      for (int phasor_part = 0; phasor_part < 2; phasor_part++) begin
-        for (int estimate_part = 0; estimate_part < 2; estimate_part++) begin
-          rotation_partial[cluster][phasor_part][estimate_part][1] <= product_high(rotation[estimate_part][cluster][12*phasor_part +: 12],
-                                                                                  tap_estimate[phasor_part][cluster][16*estimate_part+8 +: 8]);
-          rotation_partial[cluster][phasor_part][estimate_part][0] <= product_low(rotation[estimate_part][cluster][12*phasor_part +: 12],
-                                                                                 tap_estimate[phasor_part][cluster][16*estimate_part +: 8]);
-        end
-      end
+      rotation_product[cluster][0] <= booth_product(estimate_sum[cluster], 13'(rotation_re[cluster]));
+      rotation_product[cluster][1] <= booth_product(17'(signed'(estimate_re[cluster])), rotation_difference[cluster]);
+      rotation_product[cluster][2] <= booth_product(17'(signed'(estimate_im[cluster])), rotation_sum_re_im[cluster]);
     end
   end
 
@@ -315,10 +338,10 @@ module wc_lane
 
   always_ff @(posedge clk) begin
     for (int cluster = 0; cluster < 2; cluster++) begin
-      rotation_term[cluster][0] <= split_difference(rotation_partial[cluster][0][0][1], rotation_partial[cluster][0][0][0],
-                                                    rotation_partial[cluster][1][1][1], rotation_partial[cluster][1][1][0]);
-      rotation_term[cluster][1] <= split_sum(rotation_partial[cluster][0][1][1], rotation_partial[cluster][0][1][0],
-                                             rotation_partial[cluster][1][0][1], rotation_partial[cluster][1][0][0]);
+      rotation_term[cluster][0] <= rotation_product[cluster][0][0] + rotation_product[cluster][0][1]
+                                 - rotation_product[cluster][2][0] - rotation_product[cluster][2][1];
+      rotation_term[cluster][1] <= rotation_product[cluster][0][0] + rotation_product[cluster][0][1]
+                                 + rotation_product[cluster][1][0] + rotation_product[cluster][1][1];
     end
   end
 

@@ -66,9 +66,9 @@ def unit_of(name):
         rest = name[len("u_output_lanes."):]
         if rest.startswith("g_lane["):
             register = rest.split(".u_lane.", 1)[-1]
-            if register.startswith("tap_partial"):
+            if register.startswith(("tap_partial", "tap_product")):
                 return "lane tap products"
-            if register.startswith("rotation_partial"):
+            if register.startswith(("rotation_partial", "rotation_product")):
                 return "lane rotation products"
             return "lane, other"
         if rest.startswith("u_output."):

@@ -2,6 +2,10 @@
 // wc_lane.sv : Wiener interpolation, rotation and sum of one lane
 // =============================================================================
 
+// Synthesis maps the lane as a module of its own, and the flow flattens the
+// netlist afterwards. Mapped with the rest of the block, the lane set the
+// depth to which ABC relaxed every adder of the block (runs r17 and r18).
+(* keep_hierarchy *)
 module wc_lane
   import wc_pkg::*;
 #(

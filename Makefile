@@ -67,14 +67,25 @@ endef
 # Synthesis
 # ==============================================================================
 
-$(BUILD)/1_synth.inputs: $(DESIGN_JSON) $(RTL_FILES) flow/config.mk FORCE
+# The lane is mapped by ABC as a module of its own (keep_hierarchy in its RTL),
+# so that its adders do not set the depth to which the rest of the block is
+# relaxed (run r19). The netlist is flattened again before the database is
+# made, which gives every cell the name that a flat synthesis gives it.
+ORFS_MAKE    = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+               DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+               WORK_HOME=$(ORFS_WORK) NUM_CORES=$(SYNTH_THREADS) DONT_USE_CELLS="$(DONT_USE)"
+
+$(BUILD)/1_synth.inputs: $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/flatten.tcl FORCE
 	$(hash_inputs)
 
 $(BUILD)/1_synth.odb: $(BUILD)/1_synth.inputs
 	rm -rf $(ORFS_WORK)
-	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
-	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
-	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(SYNTH_THREADS) DONT_USE_CELLS="$(DONT_USE)" synth
+	$(ORFS_MAKE) $(ORFS_RESULTS)/1_2_yosys.v
+	mv $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys_modules.v
+	NETLIST_IN=$(ORFS_RESULTS)/1_2_yosys_modules.v NETLIST_OUT=$(ORFS_RESULTS)/1_2_yosys.v \
+	  yosys -q -c flow/flatten.tcl > $(BUILD)/1_synth_flatten.log 2>&1 \
+	  || { tail -20 $(BUILD)/1_synth_flatten.log; exit 1; }
+	$(ORFS_MAKE) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 

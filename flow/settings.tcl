@@ -7,8 +7,8 @@
 # ------------------------------------------------------------------------------
 # The core box was sized once from the frozen RTL at 53% start utilisation
 # (specification, section 4.5) and is now fixed.
-set core_width             292.626
-set core_height            195.210
+set core_width             293.652
+set core_height            196.020
 set core_utilization       0.53
 set notch_width_fraction   0.40
 set notch_height_fraction  0.45

@@ -255,43 +255,47 @@ passes (one for g1, one for g2) in about 1,060 cycles. The pseudoinverse, phasor
 4.5 Cell count and outline
 --------------------------
 
-A lane forms 40 real 12x16 products a cycle: the eight complex multiply-accumulates of the four Wiener taps
-of both clusters, and the two complex rotations. LANES = 1 is the chosen value. It is the lowest value of
-the parameter, and its output rate of a quarter beat a cycle keeps a 69-PRB slot well inside the 0.5 ms
-slot time (section 2.1).
+A lane forms the eight complex products of the four Wiener taps of both clusters and the two complex
+rotations each cycle. Each complex product (a + jb)(c + jd) is taken as three products k1 = c(a + b),
+k2 = a(d - c) and k3 = b(c + d), so that ac - bd = k1 - k3 and ad + bc = k1 + k2, which are exact in
+integers. The sums a + b, d - c and c + d are formed ahead of the operand registers. Each product is a
+radix-4 Booth multiplier on the 13-bit weight whose partial products are reduced to a sum and a carry
+word, and both words are registered. The term stage adds the four words of two products. Every term fits
+29 bits, so the products and sums may wrap there and each narrowing sees the exact value. A lane thus
+forms 30 products a cycle in place of 40 real 12x16 products, in the same pipeline stages, so the latency
+at the ports is unchanged. LANES = 1 is the chosen value. It is the lowest value of the parameter, and its
+output rate of a quarter beat a cycle keeps a 69-PRB slot well inside the 0.5 ms slot time (section 2.1).
 
-The cell count is derived from run r11, the flow's synthesis (``make synth``) of the current RTL at
-LANES = 1. Registers, clock gates and macros keep their unit's name in the flat netlist, and each unnamed
-cell is counted with the nearest named cell in its fan-out (``scripts/unit_positions.py``). The counts by
-unit are given in the table below.
+The cell count is derived from run r19, the flow's synthesis (``make synth``) of the RTL of release 1.1 at
+LANES = 1. Synthesis maps the lane as a module of its own and then flattens the netlist (section 9).
+Registers, clock gates and macros keep their unit's name in the flat netlist, and each cell with a
+numbered name is counted with the nearest named cell in its fan-out (``scripts/unit_positions.py``). The
+counts by unit are given in the table below, with those of run r11 (release 1.0).
 
-==============================================  ==========  ==========
-Unit                                            Cells       Flip-flops
-==============================================  ==========  ==========
-Lane products, 40 at 1,263 cells                50,503      1,600
-Lane operand copies, sums and narrowing         18,799      1,993
-Tap window and position taps                    8,612       1,411
-Output FIFO and port registers                  3,829       1,220
-Beat sequencer                                  479         94
-TRS correlator                                  20,740      2,073
-Register block and AXI4-Lite port               10,379      3,497
-Doppler solver                                  10,004      1,623
-Solve stage and bank control                    8,843       893
-Slot buffers and slot control                   2,947       2,048
-Pilot input                                     1,275       589
-Resets and tied outputs                         31          11
-Synthesised block, r11                          136,441     17,052
-==============================================  ==========  ==========
+==============================================  ==========  ==========  ==========  ==========
+Unit                                            Cells       Flip-flops  Cells, r11  Flops, r11
+==============================================  ==========  ==========  ==========  ==========
+Lane products                                   31,139      1,620       50,503      1,600
+Lane operand registers, terms and narrowing     20,182      1,743       18,799      1,993
+Tap window and position taps                    9,251       1,411       8,612       1,411
+Output FIFO and port registers                  3,820       1,220       3,829       1,220
+Beat sequencer                                  502         95          479         94
+TRS correlator                                  21,448      2,073       20,740      2,073
+Register block and AXI4-Lite port               10,382      3,497       10,379      3,497
+Doppler solver                                  9,996       1,623       10,004      1,623
+Solve stage and bank control                    8,903       893         8,843       893
+Slot buffers and slot control                   4,527       2,048       2,947       2,048
+Pilot input                                     1,264       589         1,275       589
+Resets and tied outputs                         32          11          31          11
+Synthesised block                               121,446     16,823      136,441     17,052
+==============================================  ==========  ==========  ==========  ==========
 
-A product takes 1,263 cells, which cover its two registered 12x8 halves (40 flip-flops), their partial
-product arrays and the buffers that fan its operands out. One lane comes to 69,302 cells, and the output
-lanes with their shared window, sequencer and FIFO to 82,222 cells, 60% of the block.
-
-Run r10 synthesised the frozen RTL to 134,926 cells. Since then each 16x16 product of the TRS correlator is
-formed from four 16x4 nibble products, which its pair stage adds, so the multiply is split over two
-existing cycles and the latency at the ports is unchanged. The correlator grew by 256 flip-flops and 1,883
-cells (20,740 against 18,857). The other units moved by less than 1,000 cells, which is the mapper's
-variation on unchanged RTL.
+A product takes 1,038 cells, against 1,263 for one 12x16 product of release 1.0, and one lane comes to
+51,321 cells against 69,302. The floorplan stage reports 15,740 um2 of standard cells against 17,517 um2,
+10.1% less. The operand registers no longer need copies, since each feeds one multiplier, so the lane's
+operand bits fall from 1,120 to 870. The buffers that ABC puts on the lane's module ports are counted with
+the units that drive them, which is why the tap window and the slot buffers grow. The choice of form is
+recorded in runs r17 and r18 (``runs/r17_product_study.rst``, ``runs/r18_carry_save_lane.rst``).
 
 The back end adds cells to the synthesised netlist. Run r10 counted them on its final database by the
 names that each tool gives to the cells it inserts, as the table below gives.
@@ -313,35 +317,38 @@ Scan replacement maps each flip-flop to a scan flip-flop, so it adds area but no
 (5,891 in r10) and fill are not counted. The hold cells vary most between runs: the tree stage inserted
 184 of them on the tree of run r07 and 10,239 in r10.
 
-The plan is therefore 135,000 synthesised and 154,000 placed cells at LANES = 1, and r11 lies 1.1% above
-the synthesised figure. The final database may hold at most 5% more placed cells than the plan (161,700),
+The plan of release 1.0 was therefore 135,000 synthesised and 154,000 placed cells at LANES = 1. Release
+1.1 plans 121,400 synthesised cells, the r19 synthesis, and 140,200 placed, with the 18,778 cells that the
+back end added in r10. The final database may hold at most 5% more placed cells than the plan (147,210),
 which ``scripts/check_targets.py`` checks.
 
-The outline was sized once, from the r10 synthesis of the frozen RTL at the starting utilisation of 53%,
-and is fixed. The area to place counts the flip-flops as scan flip-flops and five BUFx2 hold buffers on
-each of the 794 macro inputs. The core box has the L's area over 0.82, since the notch at the north-east
-corner takes 40% of the width and 45% of the height. Its sides are in the ratio 3:2, rounded up to the site
-and row grid, and the notch is rounded down to it. The figures are given in the table below.
+The outline is sized once for each release, from the synthesis of its frozen RTL at the starting
+utilisation of 53% (``scripts/size_outline.py`` on the floorplan stage's report), and is then fixed. The
+area to place counts the flip-flops as scan flip-flops and five BUFx2 hold buffers on each of the 794
+macro inputs. The core box has the L's area over 0.82, since the notch at the north-east corner takes 40%
+of the width and 45% of the height. Its sides are in the ratio 3:2, rounded up to the site and row grid,
+and the notch is rounded down to it. The figures of release 1.1, from the r19 synthesis, are given in the
+table below beside those of release 1.0, from the r10 synthesis.
 
-==============================================  ======================================
-Item                                            Value
-==============================================  ======================================
-Standard cells, r10 synthesis                   17,303 um2
-Growth to scan flip-flops                       1,224 um2
-Macro-input hold buffers                        289 um2
-Macros                                          7,725 um2
-Area to place                                   26,541 um2
-L core at 53%                                   50,078 um2
-Core box                                        302.670 um x 201.960 um (61,127 um2)
-Notch                                           121.068 um x 90.720 um
-L core as built                                 50,144 um2
-Core margin                                     2.16 um
-Die                                             306.990 um x 206.280 um (63,326 um2)
-==============================================  ======================================
+==============================================  ======================================  ======================================
+Item                                            Release 1.1 (r19)                       Release 1.0 (r10)
+==============================================  ======================================  ======================================
+Standard cells                                  15,740 um2                              17,303 um2
+Growth to scan flip-flops                       1,226 um2                               1,224 um2
+Macro-input hold buffers                        289 um2                                 289 um2
+Macros                                          7,725 um2                               7,725 um2
+Area to place                                   24,980 um2                              26,541 um2
+L core at 53%                                   47,132 um2                              50,078 um2
+Core box                                        293.652 um x 196.020 um (57,562 um2)    302.670 um x 201.960 um (61,127 um2)
+Notch                                           117.450 um x 88.020 um                  121.068 um x 90.720 um
+L core as built                                 47,201 um2                              50,144 um2
+Core margin                                     2.16 um                                 2.16 um
+Die                                             297.972 um x 200.340 um (59,696 um2)    306.990 um x 206.280 um (63,326 um2)
+==============================================  ======================================  ======================================
 
 The die area must stay at or below 63,400 um2. The floorplan stage takes the core box as fixed and reports
-the start utilisation of each netlist against 53%. A later RTL change, made for a reason from a report
-(section 9), must fit inside this outline. The r11 netlist fills the L to 53.4% at the start.
+the start utilisation of each netlist against 53%. A later RTL change within a release, made for a reason
+from a report (section 9), must fit inside its outline. The r19 netlist fills the L to 52.9% at the start.
 
 5. Clocks, resets and modes
 ===========================
@@ -405,16 +412,16 @@ SLVT cells are kept to at most 32% of cells. LVT is the primary flavour.
 
 The floorplan follows the data flow. Pilots enter on the notch's north-facing edge, estimates leave on the
 west edge, and the AXI4-Lite, clock, reset and scan pins sit on the south edge west of the bank row. The
-macros are placed by ``flow/macros.tcl`` at the positions given in the table below (run r11, die
-coordinates).
+macros are placed by ``flow/macros.tcl`` at the positions given in the table below (release 1.1, run r19,
+die coordinates).
 
 =====================  ==================================  =================================================
 Macros                 Position (um)                       Placement
 =====================  ==================================  =================================================
-Bank row               x 151.3 to 304.8, y 2.2 to 44.2     Seven 256x64 macros flush with the south edge, in
+Bank row               x 142.3 to 295.8, y 2.2 to 44.2     Seven 256x64 macros flush with the south edge, in
                                                            back-to-back pairs (R0, MY), pins toward the
                                                            10 um channels between the pairs
-TRS pair               x 140.3 to 183.8, y 120.1 to 204.1  Two 256x128 macros against the notch's west edge
+TRS pair               x 134.9 to 178.4, y 114.1 to 198.1  Two 256x128 macros against the notch's west edge
 =====================  ==================================  =================================================
 
 The standard cells carry no regions. The first plan gave each unit a region (the solver and solve stage
@@ -429,8 +436,8 @@ supply pins on M9.
 9. Change control
 =================
 
-The RTL is frozen at commit 18274b1 ("Give each correlator product term its own copy of the sample"), the
-RTL of the first whole pass through the back end (run r10). A later change to ``rtl/`` needs a reason
+Release 1.0 froze the RTL at commit 18274b1 ("Give each correlator product term its own copy of the sample"),
+the RTL of the first whole pass through the back end (run r10). A later change to ``rtl/`` needs a reason
 from a report, a review finding or a failing test, and its commit message names that reason.
 
 One such change has been made. After routing in run r10, setup at SS missed 1.0 ns by 24.2 ps on 12
@@ -439,3 +446,10 @@ cycle). Each product is now formed as four 16x4 nibble products, and the pair st
 products of each byte along with the byte terms it already added. The multiply is thereby split over two
 existing stages, so no stage is added, and the latency at the ports and every output of the reference
 model are unchanged (the twelve bench runs give the same cycle counts as before).
+
+Release 1.1 lifted the freeze for area recovery and set it again at commit 9d293a2 ("RTL: the lane keeps
+its own hierarchy through synthesis"), before the back end of run r19. The lane forms each complex product
+from three Booth products kept in carry-save form (section 4.5, commit af3e7c6), drops the copies of its
+operand registers, and carries ``keep_hierarchy``, so that synthesis maps it apart from the rest of the
+block before the flow flattens the netlist (run r18). Only ``rtl/wc_lane.sv`` changed. Every output of the reference model and the latency at the ports are
+unchanged, and the twelve bench runs give the same cycle counts as release 1.0.

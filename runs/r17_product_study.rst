@@ -111,29 +111,54 @@ the nine macros (7,725 um2) in the area:
 .. code-block:: text
 
    r16     136450 2.51E+04 cells   Chip area for module '\westerly_chest': 25084.557560
+   s0      (release 1.0 RTL again)  Chip area for module '\westerly_chest': 25084.557560
    s1      118428 2.27E+04 cells   Chip area for module '\westerly_chest': 22746.975320
    s2      120843 2.33E+04 cells   Chip area for module '\westerly_chest': 23344.332500
    s4      133712 2.45E+04 cells   Chip area for module '\westerly_chest': 24467.954780
+   s6      119613 2.31E+04 cells   Chip area for module '\westerly_chest': 23130.473060
+
+The runs are release 1.0's RTL (r16, and s0 synthesised again in this study), ``whole3_swap`` with Booth
+mapping (s1) and without (s2), ``split3`` with Booth mapping (s4), and ``whole3_cs`` (s6), whose
+products need no Booth mapping. The table below gives cell area without the macros, the lane's share and
+the worst slack of the lane and of the block.
 
 ==========================  =========  ============  ==========  ==========  ==========
-Run                         Cells      Cells um2     Lane um2    Lane ps     Worst unit
+Run                         Cells      Cells um2     Lane um2    Lane ps     Worst ps
 ==========================  =========  ============  ==========  ==========  ==========
-r16, release 1.0            136,441    17,360        8,310       130.5       130.5
-s1, whole3, Booth           118,419    15,022        5,891       -13.0       -13.0
-s2, whole3, no Booth        120,843    15,620      6,649       -12.5       -13.6
+r16 and s0, release 1.0     136,441    17,360        8,310       130.5       130.5
+s1, whole3_swap, Booth      118,419    15,022        5,891       -13.0       -13.0
+s2, whole3_swap, no Booth   120,843    15,620        6,649       -12.5       -13.6
 s4, split3, Booth           133,712    16,743        7,672       38.9        38.9
+s6, whole3_cs               119,604    15,405        6,407       -25.2       -25.2
 ==========================  =========  ============  ==========  ==========  ==========
 
-The floorplan stage reports 15,179 um2 of cells for s1, 13.3% below release 1.0's 17,517 um2. The
-saving lies in the lane (8,310 to 5,891 um2), whose flip-flops fall from 3,593 to 2,613. The other units
-move by less than 170 um2 each.
+The floorplan stage reports 15,179 um2 of cells for s1 and 15,563 um2 for s6, 13.3% and 11.2% below
+release 1.0's 17,517 um2. The saving lies in the lane. The other units move by less than 170 um2 each.
 
-Slack at synthesis is set by the deepest path. The flow's ABC script maps for delay and then recovers
-area on every path up to the longest one, so in r16 every unit ended between 130 and 160 ps, and in s1
-every unit ends between -13 and +60 ps, because the whole 12x17 products are now the deepest logic. A
-delay target (``ABC_CLOCK_PERIOD_IN_PS`` of 850 against 1000) gave the same netlist, since the script
-does not read it. Alone, the same product form had 238 ps. The split three-product form (s4) keeps more
-flip-flops and saves only 4% of the block's area.
+Slack at synthesis follows the RTL of the lane in every unit. s0 repeats r16 to the digit (130.5 ps in
+the lane, 151.1 in the correlator, 159.3 in the solver), while with any of the new lanes every unit
+falls: in s6 the correlator has 5.9 ps, the solver 16.2 and the solve stage 22.5. The flow's ABC script
+maps for delay and then recovers area on every path up to the longest one it finds, so a deeper lane
+lowers the whole block. A delay target (``ABC_CLOCK_PERIOD_IN_PS`` of 850 against 1000) gave the same
+netlist, since the script does not read it. The worst path of s1 is the whole 12x17 product, that of s6
+the term stage, which now adds four full words.
+
+Run s1 was taken through detailed placement at 12 threads (``make place``) in an outline sized from its own
+synthesis at 53% (core box 290.034 x 193.590 um). Setup ended at -59.7 ps (TNS -975 ps), against +6.1 ps for
+release 1.0. The 40 worst endpoints are lane products and terms and correlator pair sums, and the worst path
+is 33 cells deep from a weight register through two fan-out buffers (71 ps) into the product:
+
+.. code-block:: text
+
+   Startpoint: u_output_lanes.g_lane[0].u_lane.tap_sum_re_im[1][43]$_DFF_P_
+   Endpoint: u_output_lanes.g_lane[0].u_lane.tap_product[1][287]$_DFF_P_
+   UNIT u_output_lanes -59.7 u_output_lanes.g_lane[0].u_lane.tap_product[1][287]$_DFF_P_/D
+   UNIT u_trs_correlator -29.7 u_trs_correlator.pair_low_im[0][49]$_DFF_P_/D
+   UNIT u_doppler_solver -11.7 u_doppler_solver.acc_high[22]$_DFF_P_/D
+   UNIT u_solve_stage -6.2 u_solve_stage.partial_low[2][18]$_DFF_P_/D
+
+That is outside the 50 ps that a placement may miss by, so s1 did not go on to the back end. s6 keeps the
+product stage short and leaves the term stage and the other units as the deepest paths.
 
 4. Operand copies
 =================
@@ -151,10 +176,12 @@ merged them: the netlist held 96 operand flip-flops, as before. The change was n
 5. Choice
 =========
 
-Release 1.1 takes the three-product form with the weight second and Yosys's Booth mapping
-(``SYNTH_ARGS = -noabc -booth``), no adder cells, and no operand copies: 13.3% less cell area at the
-floorplan. Its slack at synthesis is 130 ps below release 1.0's, so timing is judged at placement before
-the back end runs.
+Release 1.1 takes the carry-save form (s6, ``whole3_cs``): three Booth products a complex product,
+registered as sum and carry words, no adder cells, no Booth mapping by the flow (``SYNTH_ARGS`` stays
+``-noabc``), and no operand copies. It has 11.2% less cell area at the floorplan than release 1.0, but
+its slack at synthesis is 155 ps below release 1.0's in every unit. Run r18 took it through global route
+at -79.6 ps and found the cause: with the lane mapped by ABC as a module of its own, every unit keeps
+release 1.0's margin at 10.1% less cell area (``runs/r18_carry_save_lane.rst``). Run r19 is that form.
 
 Not done: a partial adder map that keeps the fast gates on the critical columns, since the map is applied
 to the whole block; power of the forms alone.

@@ -17,3 +17,5 @@ r14_unit_positions,unit positions of the r10 and r11 placements,+0.006 (r11 plac
 r11_second_full_pass,GDS and a whole signoff run (SIGNOFF FAIL: routing lvs parasitics on 32 open nets),+0.0053,0.0,+0.0051,0,0 router markers; signoff drc passes; 32 open nets,27651
 r16_clean_signoff,GDS views and make signoff from a clean checkout (SIGNOFF PASS),+0.0052,0.0,+0.0051,0,0 router markers; signoff drc lvs and routing pass,27651
 release_1.0,signoff run --release on the r16 build (SIGNOFF PASS 29 checks),+0.0052,0.0,+0.0051,0,0 router markers; signoff drc lvs and routing pass,27651
+r17_product_study,synthesis of product forms alone and in the block; s1 to detailed placement,-0.0597 (s1 at detailed placement),-0.975,+0.0099,not routed,not routed,17360 to 15405 (cells at synthesis)
+r18_carry_save_lane,global route (stopped in detailed route),-0.0796,-3.908,+0.0111,0,not routed,26015

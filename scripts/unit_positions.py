@@ -61,6 +61,10 @@ TOP_UNITS = {
 
 
 def unit_of(name):
+    # A module mapped apart and flattened afterwards (the lane) gives its logic
+    # numbered names under the instance; they count as unnamed.
+    if re.search(r"\._\d+_$", name):
+        return None
     top = re.split(r"[.\[$]", name, 1)[0]
     if top == "u_output_lanes":
         rest = name[len("u_output_lanes."):]
@@ -291,7 +295,11 @@ def report(design, unit, named, core_origin, sizes):
                 sum(xs) / len(xs), sum(ys) / len(ys), xs[low], xs[high], ys[low], ys[high])
         print(line)
     products = sum(1 for name in cells if unit.get(name) in ("lane tap products", "lane rotation products"))
-    print("lane products: 40 real 12x16 products, %.0f cells a product" % (products / 40.0))
+    # Release 1.0 forms 40 real 12x16 products a lane cycle, the three-product
+    # form of release 1.1 (registers tap_product and rotation_product) 30.
+    three_product = any(".u_lane.tap_product" in name for name in cells)
+    count = 30 if three_product else 40
+    print("lane products: %d products, %.0f cells a product" % (count, products / float(count)))
 
 
 # ==============================================================================

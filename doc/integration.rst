@@ -11,8 +11,10 @@ westerly_chest integration notes
 
 westerly_chest is delivered as one flat ASAP7 hard macro with an L-shaped outline, nine fakeram SRAM
 macros inside it and a single supply pair. It runs core_clk at 1.0 GHz and lite_clk at 500 MHz. The
-modem places four copies. The figures in this document come from run r16 (``runs/r16_clean_signoff.rst``),
-the whole flow and sign-off from a clean checkout, unless a figure names another run. The outline and pins
+modem places four copies. This document describes release 1.0, and its figures come from run r16
+(``runs/r16_clean_signoff.rst``), the whole flow and sign-off from a clean checkout, unless a figure names
+another run. Release 1.1 has a smaller L (die 297.972 um x 200.340 um, specification section 4.5) and is
+not signed off yet, so none of its figures are given here. The outline and pins
 are those of every run since r10. The README gives the sign-off state. Figures that rest on the
 typical-only fakeram views are marked as estimates.
 

@@ -1,0 +1,49 @@
+.. =============================================================================
+.. r19_release_1.1_flow.rst : second release 1.1 attempt, the lane mapped apart
+.. =============================================================================
+
+=====================================================
+r19 Second release 1.1 attempt, the lane mapped apart
+=====================================================
+
+Run r19 is a fresh clone of commit 5cfca7b (RTL frozen at 9d293a2) with an empty ``build/``, running
+``make place``, ``make cts``, ``make route``, ``make finish`` and ``make signoff`` in turn at the Makefile's
+pinned thread counts. It differs from run r18 only in synthesis: the lane carries ``keep_hierarchy``, so
+ABC maps it apart from the rest of the block, and ``flow/flatten.tcl`` flattens the netlist before the
+database is made (``runs/r18_carry_save_lane.rst``).
+
+1. Synthesis and floorplan
+==========================
+
+The flattened netlist equals the trial s9 of run r18 cell for cell, and every cell has the name of a flat
+synthesis (no ``/`` in any name). The ORFS statistics and the floorplan stage's report:
+
+.. code-block:: text
+
+   Chip area for module '\wc_lane$westerly_chest.u_output_lanes.g_lane[0].u_lane': 6269.312520
+   Chip area for module '\westerly_chest': 17038.511660
+   Chip area for top module '\westerly_chest': 23307.824180
+   cells 15740 um2, scan 1226, hold 289 (794 macro inputs), macros 7725
+   start utilisation 52.9% of an L of 47201 um2 (core box 293.652 x 196.020 um), target 53%
+
+The cells fill the L to 52.9%, since the outline was derived from this same netlist
+(``scripts/size_outline.py``). Setup at SS with ideal clocks and no wires, by unit: lane 74.4 ps,
+correlator 167.0, solver 172.0, solve stage 173.7, against 130.5, 151.1, 159.3 and 145.4 for release 1.0.
+
+2. Placement
+============
+
+``signoff run --early`` on the stitched placement passed (placement, sdc 21 of 21, constrained 19 of 19,
+exceptions 3 of 3), and ``scripts/check_floorplan.py`` passed on the legal placement, with 16,821 scan
+flops in eight chains. Setup at SS by stage against runs r18 and r16 is given in the table below.
+
+======================  ===============  ===============  ===============
+Stage                   r19 WNS (ps)     r18 WNS (ps)     r16 WNS (ps)
+======================  ===============  ===============  ===============
+Global placement        +7.0             -68.6            +4.0
+Detailed placement      +0.2             -36.7            +6.1
+======================  ===============  ===============  ===============
+
+Before its sizing, the detailed placement stage missed on two ``pilot_sum`` endpoints only (-7.9 ps,
+TNS -10.9 ps), and two resized cells closed them. Stage times at 12 threads: synthesis and floorplan
+14 minutes, global placement 35, legal placement 2.

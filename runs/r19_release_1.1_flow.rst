@@ -42,8 +42,34 @@ Stage                   r19 WNS (ps)     r18 WNS (ps)     r16 WNS (ps)
 ======================  ===============  ===============  ===============
 Global placement        +7.0             -68.6            +4.0
 Detailed placement      +0.2             -36.7            +6.1
+Clock tree              +5.1             -50.1            not recorded
+Global route            -44.8            -79.6            -32.2
 ======================  ===============  ===============  ===============
 
 Before its sizing, the detailed placement stage missed on two ``pilot_sum`` endpoints only (-7.9 ps,
 TNS -10.9 ps), and two resized cells closed them. Stage times at 12 threads: synthesis and floorplan
 14 minutes, global placement 35, legal placement 2.
+
+3. Clock tree and global route
+==============================
+
+The tree stage ended at +5.1 ps of setup and +5.0 ps of hold, with 3,451 endpoint hold cells (r16:
+3,429). Its own report of register arrivals at SS and FF:
+
+.. code-block:: text
+
+   repaired core_clk ss registers 16712 min  384.9 mean  421.9 max  450.8 skew  66.0, macros  429.1 to  454.7
+   repaired both     ss skew  66.0
+   repaired core_clk ff registers 16712 min  242.6 mean  265.3 max  284.7 skew  42.2, macros  269.8 to  293.7
+   repaired both     ff skew  47.0
+
+Global route left no overflow on any layer and 904 mm of wire, and setup fell to -44.8 ps (TNS -1,941 ps)
+on the router's parasitics, 12.6 ps behind release 1.0's -32.2 ps. In r16 the extraction after detailed
+routing gave back 24 ps, the routed ECO 5 ps and the Vt swaps 8 ps. Stage times: tree 24 minutes, global
+route 18.
+
+4. Not yet run
+==============
+
+Detailed routing was running when this record was written. The routed ECO, the Vt swaps, the final stage,
+GDS, the views, ``make signoff``, the project's sign-off scripts and the release run are still to come.

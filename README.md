@@ -9,8 +9,8 @@ the equalizer.
 Release 1.0 is **signed off**: in run r16, `make signoff` from a clean checkout ended in SIGNOFF PASS, and
 the release run (`signoff run --release`) passed too (`runs/release_1.0.rst`, commit 0a57be3). Main holds
 release 1.1, the same function in less cell area and a smaller L, which is **not signed off yet**: its RTL is
-frozen at commit 9d293a2, and its clean-checkout run r19 met setup after placement and was in the clock
-tree stage when these notes were last written (section "Release 1.1" below).
+frozen at commit 9d293a2, and its clean-checkout run r19 met setup after placement and the clock tree and
+was in detailed routing when these notes were last written (section "Release 1.1" below).
 
 ![Run r16 by unit: the L outline and notch, the nine macros, cells coloured by top-level unit, pins by interface](doc/layout.png)
 
@@ -84,8 +84,8 @@ Setup at SS by stage against the first attempt (r18) and release 1.0 (r16):
 | Synthesis, worst unit (ideal clock, no wires) | +74.4 ps (lane) | -25.2 ps | +130.5 ps |
 | Global placement | +7.0 ps | -68.6 ps | +4.0 ps |
 | Detailed placement | +0.2 ps | -36.7 ps | +6.1 ps |
-| Clock tree | not reached | -50.1 ps | not recorded |
-| Global route | not reached | -79.6 ps, stopped | -32.2 ps |
+| Clock tree | +5.1 ps, hold +5.0 ps | -50.1 ps | not recorded |
+| Global route | -44.8 ps (TNS -1,941 ps), no overflow | -79.6 ps, stopped | -32.2 ps |
 
 `signoff run --early` and `scripts/check_floorplan.py` pass on r19's placement.
 
@@ -202,8 +202,10 @@ Closed for release 1.1:
   `scripts/check_targets.py` checks the placed count against it.
 
 Open:
-- Release 1.1 is not signed off. Run r19 has not yet reached the clock tree's end, routing, the routed
-  ECO, GDS, `make signoff` or the release run. The next session continues it from its last finished stage
+- Release 1.1 is not signed off. Run r19 has not yet finished detailed routing, and the routed ECO, the
+  Vt swaps, GDS, `make signoff` and the release run are still to come. Setup after global route (-44.8 ps)
+  is 12.6 ps behind release 1.0's at the same stage (-32.2 ps), which the routed ECO and the Vt swaps
+  brought to +5.2 ps, so closure is not certain. The next session continues it from its last finished stage
   (the stamps are content hashes) and then runs `signoff run --release`.
 - Attempt r18 (the same lane mapped inside the block) was stopped after global route at -79.6 ps setup;
   its cause and the fix that r19 carries are in `runs/r18_carry_save_lane.rst`.

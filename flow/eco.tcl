@@ -216,12 +216,29 @@ if {$changed || $unwired} {
     if {!$failed} {
       break
     }
-    set stranded [regexp -all -inline {DRT-1231\][^\n]* net (\S+?)\.?\n} $output]
+    # The router names either the net or the pin (run r19: "Pin .../SE does
+    # not have access point"), so the nets are taken from both.
+    set stranded {}
+    foreach {line name} [regexp -all -inline {DRT-1231\][^\n]* net (\S+?)\.?\n} $output] {
+      lappend stranded [$block findNet $name]
+    }
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL"} {
+          lappend stranded [$iterm getNet]
+        }
+      }
+    }
     if {$message ne "DRT-1231" || ![llength $stranded] || $attempt == 3} {
       error $message
     }
-    foreach {line name} $stranded {
-      set net [$block findNet $name]
+    foreach net $stranded {
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }

@@ -68,8 +68,31 @@ on the router's parasitics, 12.6 ps behind release 1.0's -32.2 ps. In r16 the ex
 routing gave back 24 ps, the routed ECO 5 ps and the Vt swaps 8 ps. Stage times: tree 24 minutes, global
 route 18.
 
-4. Not yet run
+4. Detailed route and the routed ECO
+====================================
+
+Detailed routing ended with 0 router violations after 47 minutes (30,170 markers in the first pass,
+against 31,849 in r16). The ECO stage extracts the routed block first, and its figures before any repair
+were:
+
+.. code-block:: text
+
+   before ECO: setup -13.8 ps (TNS -20.1), hold -1.5 ps (TNS -2.2), slew 21, capacitance 0, router markers 0
+
+r16 had -7.9 ps and +1.0 ps here. The ECO's detailed route then stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_output_lanes.u_window.window\[439\]$_DFF_P_/SE does not have access point
+   Error: eco.tcl, 235 DRT-1231
+
+The stage already retried a DRT-1231 with the named net's wires destroyed, but read the net's name only,
+and this message names the pin. Commit 784d650 takes the net from a named pin too (``net10395``, a scan
+enable buffer net with 14 pins, found from the message above on the routed database) and the stage was
+started again on the same routed block.
+
+5. Not yet run
 ==============
 
-Detailed routing was running when this record was written. The routed ECO, the Vt swaps, the final stage,
-GDS, the views, ``make signoff``, the project's sign-off scripts and the release run are still to come.
+The routed ECO was running again when this record was written. The Vt swaps, the final stage, GDS, the
+views, ``make signoff``, the project's sign-off scripts and the release run are still to come.

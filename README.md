@@ -10,7 +10,7 @@ Release 1.0 is **signed off**: in run r16, `make signoff` from a clean checkout 
 the release run (`signoff run --release`) passed too (`runs/release_1.0.rst`, commit 0a57be3). Main holds
 release 1.1, the same function in less cell area and a smaller L, which is **not signed off yet**: its RTL is
 frozen at commit 9d293a2, and its clean-checkout run r19 met setup after placement and the clock tree and
-was in detailed routing when these notes were last written (section "Release 1.1" below).
+was in the routed ECO when these notes were last written (section "Release 1.1" below).
 
 ![Run r16 by unit: the L outline and notch, the nine macros, cells coloured by top-level unit, pins by interface](doc/layout.png)
 
@@ -86,6 +86,7 @@ Setup at SS by stage against the first attempt (r18) and release 1.0 (r16):
 | Detailed placement | +0.2 ps | -36.7 ps | +6.1 ps |
 | Clock tree | +5.1 ps, hold +5.0 ps | -50.1 ps | not recorded |
 | Global route | -44.8 ps (TNS -1,941 ps), no overflow | -79.6 ps, stopped | -32.2 ps |
+| Detailed route, extracted | -13.8 ps, hold -1.5 ps, 0 router markers | not run | -7.9 ps, hold +1.0 ps |
 
 `signoff run --early` and `scripts/check_floorplan.py` pass on r19's placement.
 
@@ -202,10 +203,11 @@ Closed for release 1.1:
   `scripts/check_targets.py` checks the placed count against it.
 
 Open:
-- Release 1.1 is not signed off. Run r19 has not yet finished detailed routing, and the routed ECO, the
-  Vt swaps, GDS, `make signoff` and the release run are still to come. Setup after global route (-44.8 ps)
-  is 12.6 ps behind release 1.0's at the same stage (-32.2 ps), which the routed ECO and the Vt swaps
-  brought to +5.2 ps, so closure is not certain. The next session continues it from its last finished stage
+- Release 1.1 is not signed off. Run r19 is routed with no router marker, but its routed ECO stopped on
+  a DRT-1231 that named a pin, which the stage's retry did not read (fixed in 784d650 and started again).
+  The Vt swaps, GDS, `make signoff` and the release run are still to come. Extracted setup before the ECO
+  (-13.8 ps) is 5.9 ps behind release 1.0's (-7.9 ps), which the ECO and the Vt swaps brought to +5.2 ps,
+  so closure is likely but not certain. The next session continues it from its last finished stage
   (the stamps are content hashes) and then runs `signoff run --release`.
 - Attempt r18 (the same lane mapped inside the block) was stopped after global route at -79.6 ps setup;
   its cause and the fix that r19 carries are in `runs/r18_carry_save_lane.rst`.

@@ -91,8 +91,12 @@ and this message names the pin. Commit 784d650 takes the net from a named pin to
 enable buffer net with 14 pins, found from the message above on the routed database) and the stage was
 started again on the same routed block.
 
+In the second start the router met the same DRT-1231, the stage destroyed the wires of ``net10395`` and
+ran the router again, and that route went past pin access into its optimization passes (32 markers in
+the latest pass when this record was written), so the fix was exercised on the full block.
+
 5. Not yet run
 ==============
 
-The routed ECO was running again when this record was written. The Vt swaps, the final stage, GDS, the
+The routed ECO's route had not finished when this record was written. The Vt swaps, the final stage, GDS, the
 views, ``make signoff``, the project's sign-off scripts and the release run are still to come.

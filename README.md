@@ -204,7 +204,8 @@ Closed for release 1.1:
 
 Open:
 - Release 1.1 is not signed off. Run r19 is routed with no router marker, but its routed ECO stopped on
-  a DRT-1231 that named a pin, which the stage's retry did not read (fixed in 784d650 and started again).
+  a DRT-1231 that named a pin, which the stage's retry did not read. Fixed in 784d650: in the second start
+  the retry destroyed that net's wires and the router went past pin access, but it had not finished.
   The Vt swaps, GDS, `make signoff` and the release run are still to come. Extracted setup before the ECO
   (-13.8 ps) is 5.9 ps behind release 1.0's (-7.9 ps), which the ECO and the Vt swaps brought to +5.2 ps,
   so closure is likely but not certain. The next session continues it from its last finished stage

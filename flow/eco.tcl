@@ -75,6 +75,28 @@ proc router_markers {report} {
   return $count
 }
 
+# The signal nets that the router's report names in its markers.
+proc marker_nets {report} {
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$::block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $file
+  return [dict values $nets]
+}
+
 proc report_figures {label markers} {
   utl::report [format "%s ECO: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), slew %d, capacitance %d, router markers %d" \
     $label [slack max] [negative_slack max] [slack min] [negative_slack min] \
@@ -243,6 +265,26 @@ if {$changed || $unwired} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+  }
+  # Markers that the router keeps through all its passes lie between a
+  # rerouted net and wires that it does not rip. In run r19, 32 markers (13
+  # shorts) on 22 nets stood through 64 passes; with those nets' wires
+  # destroyed, one more route cleared them in three passes.
+  for {set round 1} {[detailed_route_num_drvs] > 0 && $round <= 2} {incr round} {
+    set marked [marker_nets $run_dir/5_3_eco_drc.rpt]
+    utl::report "router markers [detailed_route_num_drvs]: round $round reroutes [llength $marked] nets"
+    if {![llength $marked]} {
+      break
+    }
+    foreach net $marked {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route \
+      -output_drc $run_dir/5_3_eco_drc.rpt \
+      -droute_end_iter $route_end_iteration \
+      -verbose 1
   }
   if {![design_is_routed]} {
     utl::error FLW 60 "some nets are not routed after the ECO"

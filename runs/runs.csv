@@ -19,4 +19,6 @@ r16_clean_signoff,GDS views and make signoff from a clean checkout (SIGNOFF PASS
 release_1.0,signoff run --release on the r16 build (SIGNOFF PASS 29 checks),+0.0052,0.0,+0.0051,0,0 router markers; signoff drc lvs and routing pass,27651
 r17_product_study,synthesis of product forms alone and in the block; s1 to detailed placement,-0.0597 (s1 at detailed placement),-0.975,+0.0099,not routed,not routed,17360 to 15405 (cells at synthesis)
 r18_carry_save_lane,global route (stopped in detailed route),-0.0796,-3.908,+0.0111,0,not routed,26015
-r19_release_1.1_flow,detailed route (routed ECO rerunning after DRT-1231),-0.0138 (extracted),-0.0201,-0.0015,0,0 router markers,not recorded
+r19_release_1.1_flow,final stage (routed ECO left 32 router markers; build lost with its machine),+0.0052 (after Vt swaps),0.0,+0.0057,0,32 router markers after the ECO,25731
+r20_release_1.1,make signoff from a clean clone of e2f44ab (SIGNOFF PASS 27 checks),+0.0052,0.0,+0.0057,0,32 ECO router markers; signoff routing drc and lvs pass,25731
+release_1.1,signoff run --release on the r20 build (SIGNOFF PASS 29 checks),+0.0052,0.0,+0.0057,0,32 ECO router markers; signoff routing drc and lvs pass,25731

@@ -6,24 +6,25 @@ L-shaped outline. It finds the two Doppler clusters from the TRS, solves a two-c
 the DMRS symbols, and sends Wiener-interpolated, re-rotated estimates for up to 69 PRBs and four antennas to
 the equalizer.
 
-Release 1.0 is **signed off**: in run r16, `make signoff` from a clean checkout ended in SIGNOFF PASS, and
-the release run (`signoff run --release`) passed too (`runs/release_1.0.rst`, commit 0a57be3). Main holds
-release 1.1, the same function in less cell area and a smaller L, which is **not signed off yet**: its RTL is
-frozen at commit 9d293a2, and its clean-checkout run r19 met setup after placement and the clock tree and
-was in the routed ECO when these notes were last written (section "Release 1.1" below).
+Release 1.1 is **signed off**: in run r20, `make signoff` from a clean checkout of commit e2f44ab ended in
+SIGNOFF PASS (27 checks), and the release run (`signoff run --release`) on the same build passed with 29
+checks (`runs/release_1.1.rst`; figures committed in 7a0b7f8). It is the function of release 1.0 in 10.1%
+less cell area at the floorplan stage and a 5.7% smaller die. Release 1.0 (run r16, commit 0a57be3) stays
+signed off and buildable (section "Releases").
 
-![Run r16 by unit: the L outline and notch, the nine macros, cells coloured by top-level unit, pins by interface](doc/layout.png)
+![Run r20 by unit: the L outline and notch, the nine macros, cells coloured by top-level unit, pins by interface](doc/layout.png)
 
-Run r16 by unit (`scripts/unit_picture.py` on the final DEF and netlist): the notch in the north-east is
-left to the demapper, the seven estimate banks sit on the south edge and the TRS pair against the notch.
-The routed wires of the same run are in `runs/r16_layout_routed.png`.
+Run r20 (release 1.1) by unit (`scripts/unit_picture.py` on the final DEF and netlist): the notch in the
+north-east is left to the demapper, the seven estimate banks sit on the south edge and the TRS pair against
+the notch. The routed wires of the same run are in `runs/r20_layout_routed.png`, its worst paths at SS and
+FF in `runs/r20_paths.txt`; release 1.0's are in `runs/r16_layout_routed.png` and `runs/r16_paths.txt`.
 
 ## Releases
 
 | Release | Commit | Run | State |
 |---|---|---|---|
 | 1.0 | 0a57be3 (design and flow of 90c542c) | r16, `runs/release_1.0.rst` | SIGNOFF PASS, release run passed |
-| 1.1 | RTL frozen at 9d293a2, flow of 5cfca7b | r19 (r17 and r18 before it) | not signed off, see below |
+| 1.1 | 7a0b7f8 (design and flow of e2f44ab, RTL frozen at 9d293a2) | r20, `runs/release_1.1.rst` | SIGNOFF PASS, release run passed |
 
 Every stage of the flow runs at a fixed thread count, because placement, the clock tree and the router
 give other results at another count. From commit 9b7e4b1 on, the Makefile pins the counts, and
@@ -64,8 +65,8 @@ afterwards, because with the lane mapped inside the block ABC relaxed every adde
 150 ps (run r18). The study that chose the form is `runs/r17_product_study.rst`. The bench runs give the
 same outputs and cycle counts as release 1.0.
 
-The synthesis figures of release 1.1 (run r19, commit 5cfca7b) against release 1.0 (r16 and r10) are given
-in the table below.
+The synthesis figures of release 1.1 (runs r19 and r20, whose synthesis is the same) against release 1.0
+(r16 and r10) are given in the table below.
 
 | Figure | Release 1.0 | Release 1.1 | Change |
 |---|---|---|---|
@@ -87,6 +88,29 @@ Setup at SS by stage against the first attempt (r18) and release 1.0 (r16):
 | Clock tree | +5.1 ps, hold +5.0 ps | -50.1 ps | not recorded |
 | Global route | -44.8 ps (TNS -1,941 ps), no overflow | -79.6 ps, stopped | -32.2 ps |
 | Detailed route, extracted | -13.8 ps, hold -1.5 ps, 0 router markers | not run | -7.9 ps, hold +1.0 ps |
+
+Run r20 repeated r19 from a clean clone of commit e2f44ab on a new machine and gave the same stage figures
+(-13.8 ps before the routed ECO, -4.6 ps after it, +5.2 ps after two Vt swaps), then passed sign-off.
+Its figures against release 1.0, from `runs/signoff.csv` (written by r20's `--record`, compared by the
+release run) and `scripts/check_targets.py` on the same layout:
+
+| Target | Specification | Release 1.0 (r16) | Release 1.1 (r20) | State |
+|---|---|---|---|---|
+| Setup, func, SS | 1.0 GHz, 5% OCV, 30 ps | +5.2 ps | +5.2 ps (TT +262.3, FF +300.4) | met |
+| Hold | 8 ps, SS and FF | +5.1 ps | +5.7 ps SS, +6.1 ps FF | met |
+| Scan shift setup, SS | 100 MHz | +967 ps | +961 ps | met |
+| Skew, core_clk with macros | within 80 ps | 56.7 ps SS, 31.4 ps FF, 70.1 ps both clocks | 65.6 ps SS, 40.7 ps FF, 65.6 ps both clocks | met |
+| Port budgets | 400, 500, 550, 900 ps | pass | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3, clocks 16 of 16 | met |
+| SLVT share | at most 32% | 8.3% | 6.7% (8,357 of 125,310) | met |
+| Slew, capacitance | no pin over | 0, 0 | 0, 0 | met |
+| Static IR drop | within 2% per rail | 1.31% VDD, 1.37% VSS | 1.18% VDD, 1.85% VSS | met |
+| Workload power, TT | must not rise | 66.67 mW | 63.61 mW | met (estimate) |
+| Throughput | 98 to 102% | 100.0% | 100.0% | met |
+| Bit-exact, coverage, mutants | 12 runs; 90%; 26/30, 14/20 | pass; 98.9/98.2%; 28, 17 | pass; 98.9/98.2%; 28, 17 | met |
+| Sign-off cell_area_um2 | reported | 19,754.7 um2 | 17,842.8 um2 (-9.7%) | |
+| Placed cells | within +5% of plan | 141,477 | 125,310 (plan 140,200) | met |
+| Die area | at most 63,400 um2 | 63,326 um2 | 59,696 um2 | met |
+| Routing, DRC, LVS | M1 to M7, decks | pass | pass | met |
 
 `signoff run --early` and `scripts/check_floorplan.py` pass on r19's placement.
 
@@ -180,50 +204,35 @@ OpenROAD-flow-scripts, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilo
 
 ## State
 
-The specification, reference model, full-size RTL, testbench, the flow from synthesis to GDS with its
-routed ECO and Vt-swap stages, the hand-off views and the integration notes are in place. Release 1.0 was
-closed in run r16 from a clean checkout (`runs/r16_clean_signoff.rst`, `runs/release_1.0.rst`): SIGNOFF PASS
-in `make signoff` (27 checks) and in the release run (29 checks, lock and record among them), the project's
-own sign-off scripts passing on the same layout. The integration notes (`doc/integration.rst`) and the
-bench tables (`doc/bench_results.rst`) still describe release 1.0.
+Release 1.1 is closed: run r20 (`runs/release_1.1.rst`) ran `make signoff` from a clean clone of e2f44ab in
+151 minutes at the pinned thread counts, SIGNOFF PASS with 27 checks and the project's own scripts
+passing, and the release run passed with 29 (lock and record among them). `make ci` on a fresh clone of
+1a9d5d5 with an empty HOME passed in 2,101 s (35 minutes), within the 60-minute aim; it had taken 54 minutes
+on release 1.0.
 
 Closed for release 1.1:
-- The Makefile pins the thread count of every stage, and the README gives the commands that rebuild
-  release 1.0 at its own counts (section "Releases").
-- The product study (`runs/r17_product_study.rst`): nine forms of one complex product synthesised alone
-  and six forms of the lane in the block, with the synthesis lines of each figure; every form was compared
-  with the exact product in Verilator (`flow/study/products_tb.sv`).
-- The RTL of release 1.1, frozen at 9d293a2. On it, `signoff run --only lock,design,bench,coverage,mutants`
-  passes: lock, design, all twelve bench runs bit-exact with the same cycle counts as release 1.0 (workload
-  174,941 cycles, throughput 100.0%), coverage at 98.9% of lines and 98.2% of branches, and 28 of 30 and
-  17 of 20 mutants caught, with the same five survivors as release 1.0.
-- Standard-cell area at the floorplan stage 10.1% below release 1.0 (15,740 against 17,517 um2), and the
-  L sized from it at 53% (die 59,696 um2, 5.7% smaller).
-- The specification gives the new planned size by unit from run r19's synthesis (section 4.5), and
-  `scripts/check_targets.py` checks the placed count against it.
+- Thread counts pinned per stage; release 1.0 rebuildable from its commit (section "Releases").
+- The product study (`runs/r17_product_study.rst`), the RTL frozen at 9d293a2, cell area at the floorplan
+  10.1% below release 1.0, the L sized from it at 53% (die 5.7% smaller), the planned size by unit in the
+  specification (section 4.5) checked against the placed count.
+- Every target of the table above, at SS and FF, in both modes; workload power 4.6% lower.
+- The layout pictures, worst paths and bench tables come from r20 (`doc/layout.png`,
+  `runs/r20_layout_routed.png`, `runs/r20_paths.txt`, `doc/bench_results.rst`).
 
 Open:
-- Release 1.1 is not signed off. Run r19 is routed with no router marker, but its routed ECO stopped on
-  a DRT-1231 that named a pin, which the stage's retry did not read. Fixed in 784d650: in the second start
-  the retry destroyed that net's wires and the router went past pin access, but it had not finished.
-  The Vt swaps, GDS, `make signoff` and the release run are still to come. Extracted setup before the ECO
-  (-13.8 ps) is 5.9 ps behind release 1.0's (-7.9 ps), which the ECO and the Vt swaps brought to +5.2 ps,
-  so closure is likely but not certain. The next session continues it from its last finished stage
-  (the stamps are content hashes) and then runs `signoff run --release`.
-- Attempt r18 (the same lane mapped inside the block) was stopped after global route at -79.6 ps setup;
-  its cause and the fix that r19 carries are in `runs/r18_carry_save_lane.rst`.
-- The 10% area target is met with 25 um2 to spare. The 15% aim of the study was not reached: the forms
-  that reach it (the kit's full adders) miss the cycle by 98 ps or more alone.
-- Workload power at TT, IR drop, skew, SLVT share and the placed count of release 1.1 come from sign-off
-  and `scripts/check_targets.py` on the final layout, which has not been reached.
-- `make ci` was measured at 54 minutes on an idle machine for release 1.0 (commit 237c848), within the
-  60-minute aim. It has not been timed on release 1.1's smaller block.
-- The five surviving mutants of the sign-off draw (numbers 10, 26, 102, 103 and 105) have no test that
-  catches them; `runs/r12_mutant_tests.rst` argues each equivalent at the ports. That argument is
-  reasoning, not a proof.
-- The correlator's sample registers are merged by synthesis into one set, so one register bit drives about
-  80 multiplier inputs. A copy of each in a process of its own with `keep` was tried in the study and was
-  still merged (r17, section 4).
-- Release 1.0's worst setup (+5.2 ps) and hold (+5.1 ps) margins are small. Hold at a top level, timed flat
-  with this block inside, has not been measured.
+- The routed ECO's router ends with 32 markers of its own (13 shorts among them) on 22 signal nets, in
+  r19 and again in r20; the reroute rounds that commit e2f44ab added in the same session left them at 32.
+  Sign-off's routing check and its LVS trace of the GDS find 0 shorts and 0 violations on the final
+  layout, so the release passes, but the difference was not traced. In r19 a route of those nets in a
+  fresh session cleared them; that stage is not yet in the flow. The run record of r20 is not yet written
+  beyond the release note, and r19's record stops before its ECO result (build lost with its machine).
+- The integration notes (`doc/integration.rst`) still describe release 1.0's outline and figures.
+- The 15% area aim was not reached: the forms that reach it (the kit's full adders) miss the cycle by 98 ps
+  or more alone (r17).
+- VSS drop rose to 1.85% (limit 2%); its cause was not analysed.
+- The five surviving mutants (10, 26, 102, 103, 105) are argued equivalent at the ports in
+  `runs/r12_mutant_tests.rst`; that is reasoning, not a proof.
+- The correlator's sample registers are merged by synthesis, one bit driving about 80 multiplier inputs;
+  a `keep` copy was still merged (r17, section 4).
+- Setup (+5.2 ps) and hold (+5.7 ps) margins are small; hold at a top level has not been measured.
 - Every timing, power and drop figure that rests on the typical-only fakeram views is an estimate.

@@ -13,13 +13,14 @@ westerly_chest is delivered as one flat ASAP7 hard macro with an L-shaped outlin
 macros inside it and a single supply pair. It runs core_clk at 1.0 GHz and lite_clk at 500 MHz. The
 modem places four copies. This document describes release 1.0, and its figures come from run r16
 (``runs/r16_clean_signoff.rst``), the whole flow and sign-off from a clean checkout, unless a figure names
-another run. Release 1.1 has a smaller L (die 297.972 um x 200.340 um, specification section 4.5) and is
-not signed off yet, so none of its figures are given here. The outline and pins
+another run. Release 1.1 (run r20, ``runs/release_1.1.rst``) is signed off with a smaller L (die 297.972 um x
+200.340 um, specification section 4.5); its outline, pin spans and figures have not yet been carried into
+these notes, so the tables below are release 1.0's, and the picture is release 1.1's. The outline and pins
 are those of every run since r10. The README gives the sign-off state. Figures that rest on the
 typical-only fakeram views are marked as estimates.
 
 .. image:: layout.png
-   :alt: Run r16 by unit: the L outline, the nine macros, cells coloured by top-level unit, pins by interface
+   :alt: Run r20 by unit: the L outline, the nine macros, cells coloured by top-level unit, pins by interface
 
 The picture is written by ``make picture`` (``scripts/unit_picture.py``) from the final DEF and netlist.
 The netlist is flat, so cells without a hierarchical name take the unit of the nearest named register in

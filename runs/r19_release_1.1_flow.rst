@@ -95,8 +95,13 @@ In the second start the router met the same DRT-1231, the stage destroyed the wi
 ran the router again, and that route went past pin access into its optimization passes (32 markers in
 the latest pass when this record was written), so the fix was exercised on the full block.
 
-5. Not yet run
-==============
+5. After the retry
+=================
 
-The routed ECO's route had not finished when this record was written. The Vt swaps, the final stage, GDS, the
-views, ``make signoff``, the project's sign-off scripts and the release run are still to come.
+The second start finished the ECO on its machine: after the ECO setup -2.6 ps, hold +5.7 ps, slew and
+capacitance 0, but 32 router markers (13 shorts, 12 end-of-line keep-outs, 3 end-of-line spacing, 3 metal
+spacing, 1 cut spacing) on 22 signal nets, present through all 64 router passes. The Vt stage made one
+swap (+5.2 ps), and the final stage ran. A probe that loaded the ECO's database in a fresh session,
+destroyed the wires of those 22 nets and ran the router again went from 102 markers to 0 in three passes.
+The machine was then replaced and the build was lost, so r19 has no sign-off run; run r20 repeated it
+from a clean clone (``runs/release_1.1.rst``).

@@ -89,8 +89,9 @@ Setup at SS by stage against the first attempt (r18) and release 1.0 (r16):
 | Global route | -44.8 ps (TNS -1,941 ps), no overflow | -79.6 ps, stopped | -32.2 ps |
 | Detailed route, extracted | -13.8 ps, hold -1.5 ps, 0 router markers | not run | -7.9 ps, hold +1.0 ps |
 
-Run r20 repeated r19 from a clean clone of commit e2f44ab on a new machine and gave the same stage figures
-(-13.8 ps before the routed ECO, -4.6 ps after it, +5.2 ps after two Vt swaps), then passed sign-off.
+Run r20 repeated r19 from a clean clone of commit e2f44ab on a new machine: the same -13.8 ps before the
+routed ECO, then -4.6 ps after it (r19: -2.6 ps, before the reroute rounds were added) and +5.2 ps after two
+Vt swaps (r19: one), then sign-off passed.
 Its figures against release 1.0, from `runs/signoff.csv` (written by r20's `--record`, compared by the
 release run) and `scripts/check_targets.py` on the same layout:
 

@@ -184,8 +184,10 @@ module wc_doppler_solver
   // ---------------------------------------------------------------------------
   // Burst copy
   // ---------------------------------------------------------------------------
-  burst_t copy;
-  logic   copy_clk;
+  burst_t     copy;
+  logic [5:0] copy_min_spacing;
+  logic [3:0] copy_weak_ratio;
+  logic       copy_clk;
 
   wc_clock_gate copy_gate (
     .clk         (clk),
@@ -194,8 +196,11 @@ module wc_doppler_solver
     .gated_clk   (copy_clk)
   );
 
-  always_ff @(posedge copy_clk)
-    copy <= burst_r;
+  always_ff @(posedge copy_clk) begin
+    copy             <= burst_r;
+    copy_min_spacing <= min_spacing;
+    copy_weak_ratio  <= weak_ratio;
+  end
 
   // ---------------------------------------------------------------------------
   // Normalisation
@@ -1179,8 +1184,8 @@ module wc_doppler_solver
     .rst              (rst),
     .scan_en          (scan_en),
     .search_start     (grid_start),
-    .min_spacing      (min_spacing),
-    .weak_ratio       (weak_ratio),
+    .min_spacing      (copy_min_spacing),
+    .weak_ratio       (copy_weak_ratio),
     .pass_start       (state == ST_GRID && grid_point == 6'd0 && step == 5'd0),
     .second_pass      (second_pass),
     .score_valid      (sum_done && sum_dest == D_GRID),

@@ -2,7 +2,9 @@
 // wc_pilot_input.sv : pilot port slice, symbol framing and dispatch
 // =============================================================================
 
-module wc_pilot_input (
+module wc_pilot_input
+  import wc_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_next,
@@ -14,6 +16,8 @@ module wc_pilot_input (
   input  logic         s_axis_pilot_tvalid,
   output logic         s_axis_pilot_tready,
 
+  input  slot_cfg_t    cfg,
+  output slot_cfg_t    head_cfg,
   input  logic [6:0]   slot_n_prb,
   output logic         slot_start_fire,
   output logic         count_error,
@@ -81,6 +85,29 @@ module wc_pilot_input (
     assign skid_beat[entry] = beat;
   end
 
+  // Each slot-start beat keeps the configuration as it stood when the beat
+  // transferred, so a register write that lands while the beat waits here
+  // applies from the next slot.
+  slot_cfg_t [1:0] skid_cfg;
+  logic      [1:0] skid_cfg_clk;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_skid_cfg
+    wc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (port_valid & (skid_write_ptr == 1'(entry)) & port_beat[133]),
+      .test_enable (scan_en),
+      .gated_clk   (skid_cfg_clk[entry])
+    );
+
+    slot_cfg_t entry_cfg;
+
+    always_ff @(posedge skid_cfg_clk[entry]) begin
+      entry_cfg <= cfg;
+    end
+
+    assign skid_cfg[entry] = entry_cfg;
+  end
+
   assign skid_count_next = skid_count + {1'b0, port_valid} - {1'b0, skid_pop};
 
   always_ff @(posedge clk) begin
@@ -118,6 +145,7 @@ module wc_pilot_input (
   assign head_valid = skid_count != 2'd0;
 
   assign {head_last, head_slot, head_slot_start, head_trs, head_symbol, head_data} = skid_beat[skid_read_ptr];
+  assign head_cfg = skid_cfg[skid_read_ptr];
 
   // ---------------------------------------------------------------------------
   // Framing

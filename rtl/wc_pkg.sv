@@ -31,6 +31,16 @@ package wc_pkg;
   typedef logic [3:0][7:0][3:0][23:0]      wiener_t;     // [set][position][tap]
   typedef logic [3:0][87:0]                burst_t;      // [lag 4, 10, 14, 18] {imag, real}
 
+  // Configuration that a slot-start beat takes with it
+  typedef struct packed {
+    logic [6:0] n_prb;
+    logic [2:0] dmrs_count;
+    dmrs_pos_t  dmrs_pos;
+    thresh_t    thresh;
+    logic [5:0] min_spacing;
+    logic [3:0] weak_ratio;
+  } slot_cfg_t;
+
   // ---------------------------------------------------------------------------
   // Narrowing: round half up, then saturate
   // ---------------------------------------------------------------------------

@@ -9,13 +9,11 @@ module wc_slot_control
   input  logic        rst,
   input  logic        scan_en,
 
-  input  logic [6:0]  cfg_n_prb,
-  input  logic [2:0]  cfg_dmrs_count,
-  input  dmrs_pos_t   cfg_dmrs_pos,
-  input  thresh_t     cfg_thresh,
-
+  input  slot_cfg_t   head_cfg,
   input  logic        slot_start_fire,
   output logic [6:0]  slot_n_prb,
+  output logic [5:0]  slot_min_spacing,
+  output logic [3:0]  slot_weak_ratio,
   input  logic        pilot_dmrs_valid,
   output logic        pilot_dmrs_ready,
   input  logic        pilot_dmrs_first,
@@ -55,13 +53,15 @@ module wc_slot_control
 
   input  logic        lock_grant,
   output logic        phase_active,
-  output logic        st_short_slot
+  output logic        st_short_slot,
+  output logic        st_dmrs_unmatched
 );
 
   // ---------------------------------------------------------------------------
   // Configuration snapshot
   // ---------------------------------------------------------------------------
   logic       snapshot_clk;
+  slot_cfg_t  snap;
   logic [6:0] snap_n_prb;
   logic [2:0] snap_dmrs_count;
   dmrs_pos_t  snap_dmrs_pos;
@@ -75,14 +75,20 @@ module wc_slot_control
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snap_n_prb      <= cfg_n_prb;
-    snap_dmrs_count <= cfg_dmrs_count;
-    snap_dmrs_pos   <= cfg_dmrs_pos;
-    snap_thresh     <= cfg_thresh;
+    snap <= head_cfg;
   end
 
-  // The slot-start beat is framed with the configuration it snapshots.
-  assign slot_n_prb = slot_start_fire ? cfg_n_prb : snap_n_prb;
+  assign snap_n_prb      = snap.n_prb;
+  assign snap_dmrs_count = snap.dmrs_count;
+  assign snap_dmrs_pos   = snap.dmrs_pos;
+  assign snap_thresh     = snap.thresh;
+
+  // The slot-start beat is framed with the configuration it carries
+  assign slot_n_prb = slot_start_fire ? head_cfg.n_prb : snap_n_prb;
+
+  // TRS beats take the search settings of their own slot to the correlator
+  assign slot_min_spacing = snap.min_spacing;
+  assign slot_weak_ratio  = snap.weak_ratio;
 
   assign solve_dmrs_count  = snap_dmrs_count;
   assign solve_dmrs_pos    = snap_dmrs_pos;
@@ -138,13 +144,20 @@ module wc_slot_control
   logic sink_now;
   logic solve_fire;
 
-  // Once every position has a symbol, a further matched symbol of the slot is
-  // dropped here because the banks may already belong to the lanes. An
-  // unmatched one still goes to the solve stage, which flags it.
-  assign sink_now         = pilot_dmrs_first ? (absorb_issued == absorb_need) & match_found : symbol_sink;
+  // Once every position has a symbol, every further symbol of the slot is
+  // dropped here, because the banks may already belong to the lanes and the
+  // output start must not wait for it. An unmatched one is flagged here.
+  assign sink_now         = pilot_dmrs_first ? absorb_issued == absorb_need : symbol_sink;
   assign solve_dmrs_valid = pilot_dmrs_valid & slot_open & ~sink_now;
   assign pilot_dmrs_ready = slot_open & (sink_now | solve_dmrs_ready);
   assign solve_fire       = solve_dmrs_valid & solve_dmrs_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      st_dmrs_unmatched <= 1'b0;
+    else
+      st_dmrs_unmatched <= pilot_dmrs_valid & pilot_dmrs_ready & pilot_dmrs_first & sink_now & ~match_found;
+  end
 
   // ---------------------------------------------------------------------------
   // Output start

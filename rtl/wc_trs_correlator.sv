@@ -17,10 +17,14 @@ module wc_trs_correlator
   input  logic [3:0]   trs_symbol,
   input  logic [4:0]   trs_slot,
   input  logic [7:0]   trs_tone,
+  input  logic [5:0]   trs_min_spacing,
+  input  logic [3:0]   trs_weak_ratio,
 
   output logic         busy,
   output logic         burst_done,
   output burst_t       burst_r,
+  output logic [5:0]   burst_min_spacing,
+  output logic [3:0]   burst_weak_ratio,
   output logic         st_trs_restart
 );
 
@@ -64,6 +68,8 @@ module wc_trs_correlator
   logic [3:0]   in_symbol;
   logic [4:0]   in_slot;
   logic [7:0]   in_tone;
+  logic [5:0]   in_min_spacing;
+  logic [3:0]   in_weak_ratio;
 
   wc_clock_gate in_gate (
     .clk         (clk),
@@ -73,12 +79,14 @@ module wc_trs_correlator
   );
 
   always_ff @(posedge in_clk) begin
-    in_data   <= trs_data;
-    in_first  <= trs_first;
-    in_last   <= trs_last;
-    in_symbol <= trs_symbol;
-    in_slot   <= trs_slot;
-    in_tone   <= trs_tone;
+    in_data        <= trs_data;
+    in_first       <= trs_first;
+    in_last        <= trs_last;
+    in_symbol      <= trs_symbol;
+    in_slot        <= trs_slot;
+    in_tone        <= trs_tone;
+    in_min_spacing <= trs_min_spacing;
+    in_weak_ratio  <= trs_weak_ratio;
   end
 
   always_ff @(posedge clk) begin
@@ -154,6 +162,14 @@ module wc_trs_correlator
     if (decide & first_role[0]) begin
       burst_slot   <= in_slot;
       burst_symbol <= in_symbol;
+    end
+  end
+
+  // The search uses the settings of the slot in which the burst completes
+  always_ff @(posedge clk) begin
+    if (decide & first_role[3]) begin
+      burst_min_spacing <= in_min_spacing;
+      burst_weak_ratio  <= in_weak_ratio;
     end
   end
 

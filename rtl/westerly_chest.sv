@@ -188,8 +188,14 @@ module westerly_chest
   // ---------------------------------------------------------------------------
   // Pilot input and slot control
   // ---------------------------------------------------------------------------
+  slot_cfg_t    cfg_live;
+  slot_cfg_t    head_cfg;
   logic         slot_start_fire;
   logic [6:0]   slot_n_prb;
+  logic [5:0]   slot_min_spacing;
+  logic [3:0]   slot_weak_ratio;
+  logic         sink_dmrs_unmatched;
+  logic         solve_dmrs_unmatched;
 
   logic         trs_valid;
   logic         trs_ready;
@@ -237,6 +243,15 @@ module westerly_chest
   logic         out_banks_done;
   logic         out_compute_done;
 
+  assign cfg_live = '{
+    n_prb:       cfg_n_prb,
+    dmrs_count:  cfg_dmrs_count,
+    dmrs_pos:    cfg_dmrs_pos,
+    thresh:      cfg_thresh,
+    min_spacing: cfg_min_spacing,
+    weak_ratio:  cfg_weak_ratio
+  };
+
   wc_pilot_input u_pilot_input (
     .clk                 (core_clk),
     .rst                 (rst),
@@ -247,6 +262,8 @@ module westerly_chest
     .s_axis_pilot_tlast  (s_axis_pilot_tlast),
     .s_axis_pilot_tvalid (s_axis_pilot_tvalid),
     .s_axis_pilot_tready (s_axis_pilot_tready),
+    .cfg                 (cfg_live),
+    .head_cfg            (head_cfg),
     .slot_n_prb          (slot_n_prb),
     .slot_start_fire     (slot_start_fire),
     .count_error         (st_count_error),
@@ -271,12 +288,11 @@ module westerly_chest
     .clk               (core_clk),
     .rst               (rst),
     .scan_en           (scan_en),
-    .cfg_n_prb         (cfg_n_prb),
-    .cfg_dmrs_count    (cfg_dmrs_count),
-    .cfg_dmrs_pos      (cfg_dmrs_pos),
-    .cfg_thresh        (cfg_thresh),
+    .head_cfg          (head_cfg),
     .slot_start_fire   (slot_start_fire),
     .slot_n_prb        (slot_n_prb),
+    .slot_min_spacing  (slot_min_spacing),
+    .slot_weak_ratio   (slot_weak_ratio),
     .pilot_dmrs_valid  (pilot_dmrs_valid),
     .pilot_dmrs_ready  (pilot_dmrs_ready),
     .pilot_dmrs_first  (dmrs_first),
@@ -310,14 +326,19 @@ module westerly_chest
     .out_slot_sent     (out_slot_sent),
     .lock_grant        (lock_grant),
     .phase_active      (phase_active),
-    .st_short_slot     (st_short_slot)
+    .st_short_slot     (st_short_slot),
+    .st_dmrs_unmatched (sink_dmrs_unmatched)
   );
+
+  assign st_dmrs_unmatched = sink_dmrs_unmatched | solve_dmrs_unmatched;
 
   // ---------------------------------------------------------------------------
   // TRS correlator and Doppler solver
   // ---------------------------------------------------------------------------
   logic        burst_done;
   burst_t      burst_r;
+  logic [5:0]  burst_min_spacing;
+  logic [3:0]  burst_weak_ratio;
 
   logic        buf_wr_en;
   logic        buf_wr_buffer;
@@ -325,21 +346,25 @@ module westerly_chest
   logic [23:0] buf_wr_data;
 
   wc_trs_correlator u_trs_correlator (
-    .clk            (core_clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .trs_valid      (trs_valid),
-    .trs_ready      (trs_ready),
-    .trs_data       (trs_data),
-    .trs_first      (trs_first),
-    .trs_last       (trs_last),
-    .trs_symbol     (trs_symbol),
-    .trs_slot       (trs_slot),
-    .trs_tone       (trs_tone),
-    .busy           (trs_busy),
-    .burst_done     (burst_done),
-    .burst_r        (burst_r),
-    .st_trs_restart (st_trs_restart)
+    .clk               (core_clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .trs_valid         (trs_valid),
+    .trs_ready         (trs_ready),
+    .trs_data          (trs_data),
+    .trs_first         (trs_first),
+    .trs_last          (trs_last),
+    .trs_symbol        (trs_symbol),
+    .trs_slot          (trs_slot),
+    .trs_tone          (trs_tone),
+    .trs_min_spacing   (slot_min_spacing),
+    .trs_weak_ratio    (slot_weak_ratio),
+    .busy              (trs_busy),
+    .burst_done        (burst_done),
+    .burst_r           (burst_r),
+    .burst_min_spacing (burst_min_spacing),
+    .burst_weak_ratio  (burst_weak_ratio),
+    .st_trs_restart    (st_trs_restart)
   );
 
   wc_doppler_solver u_doppler_solver (
@@ -348,8 +373,8 @@ module westerly_chest
     .scan_en          (scan_en),
     .burst_done       (burst_done),
     .burst_r          (burst_r),
-    .min_spacing      (cfg_min_spacing),
-    .weak_ratio       (cfg_weak_ratio),
+    .min_spacing      (burst_min_spacing),
+    .weak_ratio       (burst_weak_ratio),
     .solve_req        (solve_req),
     .solve_buffer     (solve_buffer),
     .solve_dmrs_count (solve_dmrs_count),
@@ -427,7 +452,7 @@ module westerly_chest
     .symbol_done       (symbol_done),
     .symbol_index      (symbol_index),
     .busy              (solve_busy),
-    .st_dmrs_unmatched (st_dmrs_unmatched),
+    .st_dmrs_unmatched (solve_dmrs_unmatched),
     .solve_rd_en       (solve_rd_en),
     .solve_wr_en       (solve_wr_en),
     .solve_word        (solve_word),

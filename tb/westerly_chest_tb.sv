@@ -44,6 +44,7 @@ module westerly_chest_tb;
   // Run options
   // ---------------------------------------------------------------------------
   string       case_name = "workload";
+  string       then_cases = "";
   int unsigned seed      = 1;
   real         period_ns = 1.0;
   bit          workload  = 1'b0;
@@ -896,40 +897,22 @@ module westerly_chest_tb;
     endcase
   endtask
 
-  task automatic run_end();
-    while (expected_beats[expect_index] !== EXPECT_END) begin
-      @(posedge core_clk);
-      check_stall($sformatf("wait for beat %0d at the end", expect_index));
-    end
-    wait_core(END_IDLE);
-    if (hold_armed)
-      report_error($sformatf("pilot tready was not held low for %0d cycles", hold_cycles));
-    finish_run(error_count == 0);
-    forever
-      @(posedge core_clk);
-  endtask
-
-  initial begin
+  // ---------------------------------------------------------------------------
+  // Case files and chained cases
+  // ---------------------------------------------------------------------------
+  // +then=NAME[,NAME...] runs further cases after the first one, each from a
+  // core and a lite reset with the pilot queue flushed.
+  task automatic load_case(input string name);
     string steps_file;
     string expect_file;
     int    last_beat;
 
-    void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("seed=%d", seed));
-    workload     = (case_name == "workload");
-    if (workload)
-      pilot_gap_pct = 0;
-    pilot_random = pilot_random ^ (seed * 32'h9e3779b9);
-    ready_random = ready_random ^ (seed * 32'h85ebca6b);
-    axil_random  = axil_random ^ (seed * 32'hc2b2ae35);
-
-    // Case files
     foreach (steps[i])
       steps[i] = '0;
     foreach (expected_beats[i])
       expected_beats[i] = '0;
-    steps_file  = {"tests/cases/", case_name, "/steps.hex"};
-    expect_file = {"tests/cases/", case_name, "/expect.hex"};
+    steps_file  = {"tests/cases/", name, "/steps.hex"};
+    expect_file = {"tests/cases/", name, "/expect.hex"};
     $readmemh(steps_file, steps);
     $readmemh(expect_file, expected_beats);
     last_beat = -1;
@@ -940,19 +923,88 @@ module westerly_chest_tb;
       abort_run($sformatf("no steps read from %s", steps_file));
     if (last_beat < 0)
       abort_run($sformatf("no end line in %s", expect_file));
+    $display("case %s: seed %0d, period %0.3f ns, %0d expected beats, LANES %0d", name, seed, period_ns,
+             last_beat, wc_pkg::LANES);
+  endtask
+
+  task automatic next_case(output string name);
+    int comma;
+    comma = -1;
+    for (int i = 0; i < then_cases.len(); i++)
+      if (comma < 0 && then_cases[i] == ",")
+        comma = i;
+    if (comma < 0) begin
+      name       = then_cases;
+      then_cases = "";
+    end
+    else begin
+      name       = then_cases.substr(0, comma - 1);
+      then_cases = then_cases.substr(comma + 1, then_cases.len() - 1);
+    end
+  endtask
+
+  task automatic start_chained_case();
+    string name;
+    next_case(name);
+    pilot_flush       = 1'b1;
+    boundary_active   = 1'b0;
+    core_reset_cycles = 20;
+    lite_reset_cycles = 10;
+    while (core_reset_cycles != 0 || lite_reset_cycles != 0)
+      @(posedge core_clk);
+    wait_core(20);
+    ready_mode      = 8'd0;
+    hold_armed      = 1'b0;
+    hold_limit      = 0;
+    pilot_gap_pct   = PILOT_GAP_PCT;
+    expect_index    = 0;
+    slot_open       = 1'b0;
+    case_name       = name;
+    load_case(name);
+    progress_cycle  = cycle;
+  endtask
+
+  task automatic run_end();
+    while (expected_beats[expect_index] !== EXPECT_END) begin
+      @(posedge core_clk);
+      check_stall($sformatf("wait for beat %0d at the end", expect_index));
+    end
+    wait_core(END_IDLE);
+    if (hold_armed)
+      report_error($sformatf("pilot tready was not held low for %0d cycles", hold_cycles));
+    if (then_cases.len() != 0)
+      return;
+    finish_run(error_count == 0);
+    forever
+      @(posedge core_clk);
+  endtask
+
+  initial begin
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("then=%s", then_cases));
+    void'($value$plusargs("seed=%d", seed));
+    workload     = (case_name == "workload");
+    if (workload)
+      pilot_gap_pct = 0;
+    pilot_random = pilot_random ^ (seed * 32'h9e3779b9);
+    ready_random = ready_random ^ (seed * 32'h85ebca6b);
+    axil_random  = axil_random ^ (seed * 32'hc2b2ae35);
 
     // Power-on reset of both domains
     while (core_reset_cycles != 0 || lite_reset_cycles != 0)
       @(posedge core_clk);
-    $display("case %s: seed %0d, period %0.3f ns, %0d expected beats, LANES %0d", case_name, seed, period_ns,
-             last_beat, wc_pkg::LANES);
+    load_case(case_name);
     checking       = 1'b1;
     progress_cycle = cycle;
 
     for (step_index = 0; step_index < MAX_STEPS; step_index++) begin
-      if (steps[step_index][175:168] == OP_END)
+      if (steps[step_index][175:168] == OP_END) begin
         run_end();
-      run_step(steps[step_index]);
+        start_chained_case();
+        step_index = -1;
+      end
+      else
+        run_step(steps[step_index]);
     end
     abort_run("step list has no END");
   end

@@ -125,9 +125,11 @@ core_rst_n alone            Every core unit returns to idle and pending output i
                             logic reset starts three core cycles after the synchronized reset and ends
                             seven cycles after it. s_axis_pilot_tready is low while the core is in
                             reset. The AXI4-Lite readies fall within two core cycles and stay low for
-                            four lite_clk cycles after the core reset ends. An access outstanding when
-                            the core reset arrives is answered with SLVERR. Configuration registers
-                            take their reset values, and the Wiener table keeps its contents.
+                            four lite_clk cycles after the core reset ends. An access accepted and not
+                            yet answered when the core reset arrives is answered with SLVERR, and a
+                            Wiener write so answered may or may not have been performed. A response
+                            already presented is kept. Every register except the Wiener table takes its
+                            reset value. The Wiener table keeps its contents.
 lite_rst_n alone            The AXI4-Lite channels return to idle, and an access in flight gets no
                             response. A write already handed to the core is performed exactly once. The
                             core keeps running.

@@ -66,15 +66,16 @@ Bits       Field            Meaning
 A symbol runs from its first beat to the beat with tlast. Symbol index, TRS flag and slot number are taken
 from its first beat. A TRS symbol carries 3 N_PRB beats and a DMRS symbol 6 N_PRB, with N_PRB from the
 slot's snapshot. Beats beyond that count are discarded until tlast, and a tlast before it ends the symbol
-short. Either sets STATUS.count_error.
+short. Either sets STATUS.count_error. A symbol is absorbed with its last counted beat.
 
 2.2 Flow control
 ----------------
 
 A beat transfers in a cycle with tvalid and tready high (AXI4-Stream). tready is a register output. The
-block accepts a TRS beat at most every four cycles and a DMRS beat at most every eight. tready is low
-while the core is in reset. The first DMRS beat of a slot is held as section 2.1 of the specification
-describes, and every later beat waits behind it.
+block absorbs a TRS beat every four cycles and a DMRS beat every eight. An input buffer holds up to three
+accepted beats, so beats can transfer on consecutive cycles until it is full. tready is low while the core
+is in reset. The first DMRS beat of a slot is held as section 2.1 of the specification describes, and
+every later beat waits behind it.
 
 3. Estimate stream
 ==================
@@ -98,20 +99,23 @@ register when the read is performed in the core domain. When a write and a read 
 lite_clk cycle, the write is performed first. Unmapped addresses answer SLVERR on reads and writes, with
 read data 0. Writes to read-only registers are ignored and answer OKAY.
 
-A Wiener table write that arrives while an output phase runs is held, and performed and answered once the
-phase ends.
+An output phase runs from its start until its last beat (tlast) is transferred. A Wiener table write that
+arrives while an output phase runs is held, and performed and answered once the phase ends. Every access
+that follows a held Wiener write, read or write, waits until the held write is answered.
 
 4.2 Registers
 -------------
 
-Offsets are byte addresses. The registers are given in the table below. Unused bits read 0.
+Offsets are byte addresses. The registers are given in the table below.
 
 ======  ==========  ======  ===============================================================  =============
 Offset  Name        Access  Fields                                                           Reset
 ======  ==========  ======  ===============================================================  =============
 0x000   ID          RO      Block identifier                                                 0x5743_0100
-0x004   CONFIG      RW      [6:0] n_prb, 1 to 69. A write outside 1 to 69 leaves it as is.   69
-0x008   DMRS        RW      [2:0] count, 1 to 4. A write outside 1 to 4 leaves it as is.     3
+0x004   CONFIG      RW      [6:0] n_prb, 1 to 69. A write whose n_prb field is outside       69
+                            1 to 69 leaves n_prb as is.
+0x008   DMRS        RW      [2:0] count, 1 to 4. A write whose count is outside 1 to 4       3
+                            leaves the count as is and still writes the positions.
                             [7:4] pos0, [11:8] pos1, [15:12] pos2, [19:16] pos3.             2, 7, 11, 0
                             A position above 13 never matches.
 0x00C   SOLVER      RW      [5:0] min_spacing, [11:8] weak_ratio                             8, 2
@@ -122,12 +126,17 @@ Offset  Name        Access  Fields                                              
 0x020   TABLE_LOCK  RW      [0] request, [1] grant (RO)                                      0
 0x024   STATUS      W1C     [0] short_slot, [1] count_error, [2] dmrs_unmatched,             0
                             [3] trs_restart
-0x028   DOPPLER     RO      [5:0] g1, [13:8] g2, [16] two clusters, [17] burst valid         32, 32, 0, 0
-0x02C   SLOTS       RO      [15:0] slots whose output has completed, wrapping                0
+0x028   DOPPLER     RO      [5:0] g1, [13:8] g2, [16] two clusters,                          32, 32, 0, 0
+                            [17] burst valid, 1 once a burst completed since the last core
+                            reset has been searched.
+0x02C   SLOTS       RO      [15:0] slots whose last beat (tlast) has been transferred,       0
+                            wrapping
 0x400   WIENER      RW      128 words, index = set x 32 + pos x 4 + tap.                     none
 to                          [11:0] real, [27:16] imaginary
 0x5FC
 ======  ==========  ======  ===============================================================  =============
+
+Unused bits read 0 and are ignored on writes.
 
 4.3 Table lock
 --------------
@@ -145,13 +154,14 @@ The effect of each reset alone is given in the table below.
 Event                       Effect
 ==========================  ============================================================================
 core_rst_n alone            Every core unit returns to idle. Pending output is dropped and tvalid is low
-                            from the second cycle of the core logic reset. The TRS burst restarts and the grid result
-                            returns to zero Doppler with one cluster. Configuration registers take their
-                            reset values and STATUS clears. The Wiener table keeps its contents.
-                            After the reset every pilot beat is accepted and discarded until the first beat
-                            with slot_start = 1. AXI4-Lite readies are low while the core is in reset, and
-                            an access that is outstanding when the core reset arrives is answered with
-                            SLVERR.
+                            from the second cycle of the core logic reset. The TRS burst restarts and
+                            the grid result returns to zero Doppler with one cluster. Every register
+                            except the Wiener table takes its reset value. The Wiener table keeps its
+                            contents. After the reset every pilot beat is accepted and discarded until
+                            the first beat with slot_start = 1. AXI4-Lite readies are low while the core
+                            is in reset. An access accepted and not yet answered when the core reset
+                            arrives is answered with SLVERR, and a Wiener write so answered may or may
+                            not have been performed. A response already presented is kept.
 lite_rst_n alone            The AXI4-Lite channels return to idle, and an access in flight gets no response.
                             A write already handed to the core is performed exactly once. The core keeps
                             running.
@@ -170,6 +180,7 @@ Meeting                                         Outcome
 ==============================================  ==============================================================
 Configuration write during a slot               Takes effect at the next slot-start beat
 Wiener write during an output phase             Held until the phase ends, then performed and answered
+Access after a held Wiener write                Waits until the held write is answered
 Output phase due while TABLE_LOCK is granted    The phase waits until the grant falls
 TABLE_LOCK request during an output phase       The grant rises when the phase ends
 Write and read accepted in one lite cycle       The write is performed first

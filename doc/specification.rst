@@ -67,17 +67,18 @@ Output          Output lanes        11,592 beats, one antenna a cycle in each la
 A slot-start beat (tuser slot start = 1) takes a snapshot of the configuration registers. The slot uses
 that snapshot throughout, so a register write takes effect at the next slot start.
 
-The solver's results and the slot's configuration are kept in two slot buffers. A slot takes a buffer when
-its first DMRS beat is accepted, so a TRS-only slot takes none. The first DMRS beat of a slot is held
-(pilot tready low) until the solver has written the slot's buffer and the lanes have read their last bank
-word of the previous slot. The solver writes a buffer only after the lanes have computed the last beat of
-the slot that held it. TRS beats wait only behind a held DMRS beat.
+The solver's results and the slot's configuration are kept in two slot buffers. A slot takes a buffer with
+its first DMRS beat, so a TRS-only slot takes none. The first DMRS beat of a slot is held in the input
+buffer until the solver has written the slot's buffer and the lanes have read their last bank word of the
+previous slot, and tready falls once the buffer is full. The solver writes a buffer only after the lanes
+have computed the last beat of the slot that held it. Beats are taken in order, so a TRS beat waits behind
+the DMRS beats ahead of it.
 
 The output phase of a slot starts when all of its configured DMRS symbols have been absorbed, and no
 TABLE_LOCK grant is held. A slot-start beat ends the previous slot. If that slot absorbed at least one but
-fewer than its configured DMRS symbols, STATUS.short_slot is set and its output phase starts with the
-symbols it has. A slot that absorbed no DMRS symbol sends nothing. At 69 PRBs and LANES = 1 a slot needs
-about 58,000 cycles of the 500,000 in a 0.5 ms slot.
+fewer than its configured DMRS symbols, its output phase starts with the symbols it has. STATUS.short_slot
+is set when the short slot's output phase starts. A slot that absorbed no DMRS symbol sends nothing. At 69
+PRBs and LANES = 1 a slot needs about 58,000 cycles of the 500,000 in a 0.5 ms slot.
 
 2.2 TRS burst
 -------------
@@ -97,11 +98,11 @@ HAVE_C      n = (sA + 1) mod 20 and l = lA + 4                      R18 += conj(
                                                                     burst complete at the end of D
 ==========  ======================================================  ===========================================
 
-A symbol that is not accepted restarts the burst. It is stored as A, the four accumulators are cleared, and
-STATUS.trs_restart is set when a partial burst was discarded. A core reset empties the burst. C and D are
-never stored. Stored words are never cleared, so a short TRS symbol leaves older words at its later
-addresses. The sums run over tones and antennas, one product per tone and antenna and pair, exact into
-accumulators of 44 bits per part.
+A symbol that is not accepted restarts the burst. It is stored as A and the four accumulators are cleared.
+STATUS.trs_restart is set when the restart discards a burst in HAVE_A, HAVE_B or HAVE_C. A core reset
+empties the burst. C and D are never stored. Stored words are never cleared, so a short TRS symbol leaves
+older words at its later addresses. The sums run over tones and antennas, one product per tone and antenna
+and pair, exact into accumulators of 44 bits per part.
 
 2.3 Doppler grid
 ----------------
@@ -116,14 +117,16 @@ shifted right arithmetically by n, lies in [-32768, 32767], and each part is the
 
    S(g) = sum over tau in {4, 10, 14, 18} of  R_tau.re * cos(theta_g * tau) + R_tau.im * sin(theta_g * tau)
 
-computed exactly. The peaks are chosen as follows:
+computed exactly. A grid search uses min_spacing and weak_ratio from the snapshot of the slot in which
+its burst completed. The peaks are chosen as follows:
 
 * g1 is the smallest g with the largest S.
 * A candidate g is a local maximum, S(g) > S(g - 1) and S(g) >= S(g + 1) (the missing neighbour at the
   grid edges is ignored), with \|g - g1\| >= MIN_SPACING.
 * g2 is the candidate with the largest S, the smallest g on ties.
 * If S(g1) <= 0, g1 becomes 32 (zero Doppler) and the grid has one cluster. Otherwise it has two clusters
-  when g2 exists, S(g2) > 0 and 8 S(g2) >= WEAK_RATIO S(g1).
+  when g2 exists, S(g2) > 0 and 8 S(g2) >= WEAK_RATIO S(g1). With one cluster, g2 holds the best
+  candidate, or 32 when there is none.
 
 After a core reset, and until the first burst completes, the grid result is g1 = g2 = 32 with one
 cluster. A slot's pseudoinverse uses the grid result of the last burst that completed before the slot's
@@ -170,8 +173,8 @@ the word is written back:
 
 old is taken as 0 for the first matched symbol of the slot. Reads and write-backs alternate on the single
 port, so a beat takes eight cycles. A symbol that matches an index already absorbed is accumulated again
-and not flagged. Once the slot has absorbed N distinct symbols its output phase starts, and any further
-DMRS symbol of the same slot is discarded.
+and not flagged. Once the slot has absorbed N distinct symbols its output phase starts. A matching symbol
+that arrives after the slot has absorbed N symbols is discarded without a flag.
 
 2.6 Output lanes
 ----------------

@@ -64,8 +64,9 @@ DMRS symbol     Solve stage         Read and write back 1,656 bank words, altern
 Output          Output lanes        11,592 beats, one antenna a cycle in each lane               46,368 / LANES
 ==============  ==================  ==========================================================  ============
 
-A slot-start beat (tuser slot start = 1) takes a snapshot of the configuration registers. The slot uses
-that snapshot throughout, so a register write takes effect at the next slot start.
+A slot-start beat (tuser slot start = 1) takes a snapshot of the configuration registers as they stand
+when the beat transfers at the port. The slot uses that snapshot throughout, so a register write takes
+effect at the next slot start.
 
 The solver's results and the slot's configuration are kept in two slot buffers. A slot takes a buffer with
 its first DMRS beat, so a TRS-only slot takes none. The first DMRS beat of a slot is held in the input

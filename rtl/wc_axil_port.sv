@@ -5,8 +5,9 @@
 module wc_axil_port (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        scan_en,
-  input  logic        core_rst_seen,
+  input  logic        core_reset,
 
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -38,25 +39,6 @@ module wc_axil_port (
 );
 
   // ---------------------------------------------------------------------------
-  // Core reset window
-  // ---------------------------------------------------------------------------
-  logic [2:0] core_tail;
-  logic       core_block;
-
-  // The core logic reset outlasts core_rst_seen by seven core cycles, so the
-  // readies stay low for four more lite cycles after it falls.
-  always_ff @(posedge clk) begin
-    if (rst)
-      core_tail <= 3'd0;
-    else if (core_rst_seen)
-      core_tail <= 3'd4;
-    else if (core_tail != 3'd0)
-      core_tail <= core_tail - 3'd1;
-  end
-
-  assign core_block = core_rst_seen || (core_tail != 3'd0);
-
-  // ---------------------------------------------------------------------------
   // Handover state
   // ---------------------------------------------------------------------------
   logic write_ready;
@@ -75,6 +57,9 @@ module wc_axil_port (
   logic issue_read;
   logic handover_free;
   logic ack_match;
+  logic write_seen;
+  logic read_seen;
+  logic ready_block;
 
   assign write_accept  = write_ready && s_axil_awvalid && s_axil_wvalid;
   assign read_accept   = read_ready && s_axil_arvalid;
@@ -84,15 +69,17 @@ module wc_axil_port (
   assign read_ack      = read_issued && ack_match;
 
   // Write goes first when both wait
-  assign issue_write = write_held && handover_free && !core_block;
-  assign issue_read  = read_held && !write_held && handover_free && !core_block;
+  assign issue_write = write_held && handover_free && !core_reset;
+  assign issue_read  = read_held && !write_held && handover_free && !core_reset;
 
   // Anything accepted but not answered when the core reset is seen gets SLVERR
-  assign write_abort = core_rst_seen && (write_accept || write_held || write_issued);
-  assign read_abort  = core_rst_seen && (read_accept || read_held || read_issued);
+  assign write_abort = core_reset && (write_accept || write_held || write_issued);
+  assign read_abort  = core_reset && (read_accept || read_held || read_issued);
 
+  // A core reset leaves req_toggle alone. The core copies it into ack_toggle
+  // during its logic reset, so the handover ends up matched with no request.
   always_ff @(posedge clk) begin
-    if (rst || core_rst_seen)
+    if (rst)
       req_toggle <= 1'b0;
     else if (issue_write || issue_read)
       req_toggle <= !req_toggle;
@@ -110,13 +97,25 @@ module wc_axil_port (
   logic        write_data_clk;
   logic        write_error;
 
+  // Ready gating
+  // A ready rises only for valids seen at two edges in a row. The synchronized
+  // lite reset arrives two edges after the pin is sampled low, so an access
+  // presented after that sample waits for the reset to end, and is not taken
+  // at the edge before the logic reset drops it.
+  assign ready_block = rst_next || core_reset;
+
+  always_ff @(posedge clk) begin
+    write_seen <= s_axil_awvalid && s_axil_wvalid;
+    read_seen  <= s_axil_arvalid;
+  end
+
   // Readies are one-cycle pulses, since the valids are seen only a cycle later
   always_ff @(posedge clk) begin
     if (rst)
       write_ready <= 1'b0;
     else
-      write_ready <= s_axil_awvalid && s_axil_wvalid && !write_ready && !write_held && !write_issued
-                     && !s_axil_bvalid && !core_block;
+      write_ready <= s_axil_awvalid && s_axil_wvalid && write_seen && !write_ready && !write_held && !write_issued
+                     && !s_axil_bvalid && !ready_block;
   end
 
   assign s_axil_awready = write_ready;
@@ -181,8 +180,8 @@ module wc_axil_port (
     if (rst)
       read_ready <= 1'b0;
     else
-      read_ready <= s_axil_arvalid && !read_ready && !read_held && !read_issued && !s_axil_rvalid
-                    && !core_block;
+      read_ready <= s_axil_arvalid && read_seen && !read_ready && !read_held && !read_issued && !s_axil_rvalid
+                    && !ready_block;
   end
 
   assign s_axil_arready = read_ready;

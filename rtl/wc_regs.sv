@@ -8,7 +8,7 @@ module wc_regs
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
-  input  logic        lite_rst_seen,
+  input  logic        lite_rst,
 
   input  logic        req_toggle,
   input  logic        req_write,
@@ -83,7 +83,7 @@ module wc_regs
 
   // The request registers belong to lite_clk and hold still until the
   // acknowledge toggles, so a single core cycle of setup is timed normally.
-  assign capture = !busy && (req_toggle != ack_toggle) && !lite_rst_seen && !rst;
+  assign capture = !busy && (req_toggle != ack_toggle) && !lite_rst && !rst;
 
   wc_clock_gate u_capture_gate (
     .clk         (clk),
@@ -185,13 +185,19 @@ module wc_regs
   always_ff @(posedge clk) begin
     if (rst || complete)
       orphan <= 1'b0;
-    else if (busy && lite_rst_seen)
+    else if (busy && lite_rst)
       orphan <= 1'b1;
   end
 
+  // Handover at resets
+  // A lite reset clears req_toggle, so ack_toggle is cleared with it. During
+  // the core logic reset ack_toggle follows req_toggle instead, because the
+  // lite side keeps its toggle and issues nothing until that reset has ended.
   always_ff @(posedge clk) begin
-    if (rst || lite_rst_seen)
+    if (lite_rst)
       ack_toggle <= 1'b0;
+    else if (rst)
+      ack_toggle <= req_toggle;
     else if (complete && !orphan)
       ack_toggle <= !ack_toggle;
   end

@@ -57,8 +57,10 @@ module westerly_chest
   logic       core_rst_seen;
   logic [5:0] core_rst_delay;
   logic       core_rst_next;
+  logic       core_rst_window;
   logic       rst;
   logic       lite_rst_n_sync;
+  logic       lite_rst_seen;
   logic       lite_rst;
 
   wc_reset_sync u_core_reset_sync (
@@ -69,9 +71,8 @@ module westerly_chest
 
   assign core_rst_seen = ~core_rst_n_sync;
 
-  // The logic reset starts three cycles after core_rst_seen, so the lite side
-  // has dropped its readies by then, and ends seven cycles after it, inside the
-  // lite side's own tail. No AXI access is accepted while the core is in reset.
+  // The logic reset starts three cycles after core_rst_seen and ends seven
+  // cycles after it, so a single cycle of core_rst_seen still gives five.
   always_ff @(posedge core_clk) begin
     core_rst_delay <= {core_rst_delay[4:0], core_rst_seen};
   end
@@ -82,13 +83,24 @@ module westerly_chest
     rst <= core_rst_next;
   end
 
+  // The AXI4-Lite side takes the whole window from core_rst_seen to the
+  // cycle before the last of the logic reset. It spans at least three lite
+  // edges, and its readies stay low through the logic reset.
+  assign core_rst_window = core_rst_seen || (|core_rst_delay);
+
   wc_reset_sync u_lite_reset_sync (
     .clk         (lite_clk),
     .rst_n_async (lite_rst_n),
     .rst_n_sync  (lite_rst_n_sync)
   );
 
-  assign lite_rst = ~lite_rst_n_sync;
+  assign lite_rst_seen = ~lite_rst_n_sync;
+
+  // The lite logic reset follows one cycle behind, so the readies are already
+  // low at its first edge.
+  always_ff @(posedge lite_clk) begin
+    lite_rst <= lite_rst_seen;
+  end
 
   // ---------------------------------------------------------------------------
   // Register block
@@ -125,8 +137,9 @@ module westerly_chest
   wc_axil_port u_axil_port (
     .clk            (lite_clk),
     .rst            (lite_rst),
+    .rst_next       (lite_rst_seen),
     .scan_en        (scan_en),
-    .core_rst_seen  (core_rst_seen),
+    .core_reset     (core_rst_window),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
@@ -157,7 +170,7 @@ module westerly_chest
     .clk               (core_clk),
     .rst               (rst),
     .scan_en           (scan_en),
-    .lite_rst_seen     (lite_rst),
+    .lite_rst          (lite_rst),
     .req_toggle        (req_toggle),
     .req_write         (req_write),
     .req_addr          (req_addr),

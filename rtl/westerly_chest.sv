@@ -83,9 +83,10 @@ module westerly_chest
     rst <= core_rst_next;
   end
 
-  // The AXI4-Lite side takes the whole window from core_rst_seen to the
-  // cycle before the last of the logic reset. It spans at least three lite
-  // edges, and its readies stay low through the logic reset.
+  // The AXI4-Lite side takes the window from core_rst_seen to the cycle
+  // before the last of the logic reset, at least three lite edges. Its readies
+  // are registered, and a request it issues after the window reaches the core
+  // only once the logic reset has ended.
   assign core_rst_window = core_rst_seen || (|core_rst_delay);
 
   wc_reset_sync u_lite_reset_sync (

@@ -36,6 +36,7 @@ help:
 # at its own count beside the function checks.
 
 ifeq ($(RUN),ci)
+export PLACE_FOR_WIRELENGTH := 1
 SYNTH_THREADS  := 10
 PLACE_THREADS  := 10
 CTS_THREADS    := 10

@@ -62,20 +62,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload +seed=1",
       "+case=registers +seed=2",
-      "+case=prb1_dmrs4 +seed=3",
+      "+case=prb1_dmrs4 +seed=3 +then=complete_slot",
       "+case=prb69_dmrs1 +seed=4",
       "+case=handshake +seed=5",
       "+case=dmrs_first +seed=6",
       "+case=singular +seed=7",
-      "+case=trs_burst +seed=8",
-      "+case=config_mid +seed=9",
+      "+case=trs_burst +seed=8 +then=solver_snapshot",
+      "+case=config_mid +seed=9 +then=config_snapshot",
       "+case=buffers +seed=10",
-      "+case=resets +seed=11",
+      "+case=resets +seed=11 +then=axil_resets",
       "+case=malformed +seed=12"
     ]
   },

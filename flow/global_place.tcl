@@ -1,5 +1,5 @@
 # ==============================================================================
-# global_place.tcl : timing-driven global placement
+# global_place.tcl : global placement, timing-driven outside CI
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -8,7 +8,14 @@ load_timing
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# The CI build places for wirelength alone. Its gates are constraints, macros,
+# supplies and the floorplan, which do not depend on timing, and timing-driven
+# placement of the full block takes over 20 minutes.
+if {[info exists ::env(PLACE_FOR_WIRELENGTH)] && $::env(PLACE_FOR_WIRELENGTH)} {
+  global_placement -density $place_density -pad_left 1 -pad_right 1
+} else {
+  global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+}
 
 estimate_parasitics -placement
 report_design_area

@@ -136,8 +136,8 @@ specification and the RTL.
      - A core reset alone while an AXI4-Lite access is handed across leaves it without a response, and an
        access can be accepted just before the core enters reset.
      - Serious
-     - The lite side sees the synchronised core reset before the core logic enters it (the core reset is
-       stretched by four cycles), drops its readies and completes every outstanding access with SLVERR.
+     - The lite side is held in a window from the synchronised core reset to the end of the core logic
+       reset, drops its readies and completes every outstanding access with SLVERR.
      - ``resets``
    * - C4
      - Software replacing a Wiener set with 32 writes can be cut off by an output phase, which then uses a
@@ -159,3 +159,60 @@ specification and the RTL.
      - Serious
      - B is accepted only from the same slot as A, four symbols later. Otherwise the burst restarts.
      - ``trs_burst``
+
+3. Port defects of release 1.1
+==============================
+
+The cases below were found at the ports of release 1.1 and repaired in release 1.2. Each case runs in the
+bench run named after it in parentheses, which goes on to the case after its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A configuration write that lands after a slot-start beat has transferred, while the beat still
+       waits in the input buffer, reaches that slot: the slot is framed with the new N_PRB.
+     - Serious
+     - Each buffer entry that holds a slot-start beat keeps the configuration of the cycle in which the
+       beat transferred, and the slot snapshot is taken from it.
+     - ``config_snapshot`` (``config_mid``)
+   * - P2
+     - A write caught by a core reset after an odd number of accesses is performed on the word of the
+       access before it.
+     - Serious
+     - A core reset leaves the request toggle alone, and the core copies it into the acknowledge toggle
+       during its logic reset, so no reset is taken as a request.
+     - ``axil_resets`` (``resets``)
+   * - P3
+     - A core reset that the synchronizer sees at one edge is missed by the AXI4-Lite side, so an
+       outstanding write is answered OKAY and lost and the last request is performed again.
+     - Serious
+     - The lite side is held in the whole window up to the end of the core logic reset.
+     - ``axil_resets`` (``resets``)
+   * - P4
+     - An access presented just after lite_rst_n falls is accepted at the edge before the lite logic
+       reset and dropped without a response.
+     - Moderate
+     - The lite logic reset follows the synchronized reset by one lite cycle, the synchronized reset
+       holds the readies low, and a ready rises only for valids seen at two lite edges in a row.
+     - ``axil_resets`` (``resets``)
+   * - P5
+     - A SOLVER write between the TRS symbols that complete a burst changes the grid search of that
+       burst.
+     - Moderate
+     - TRS beats carry their slot's min_spacing and weak_ratio, and the search uses those of the slot in
+       which its burst completed.
+     - ``solver_snapshot`` (``trs_burst``)
+   * - P6
+     - Unmatched DMRS symbols that follow a complete slot delay its output start by their absorption
+       time (3,312 cycles each at 69 PRBs).
+     - Moderate
+     - Once the slot has issued its N positions, every further DMRS symbol of the slot is discarded at
+       the slot control, which flags the unmatched ones.
+     - ``complete_slot`` (``prb1_dmrs4``)

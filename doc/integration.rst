@@ -124,8 +124,8 @@ Reset                       Effect
 core_rst_n alone            Every core unit returns to idle and pending output is dropped. The core
                             logic reset starts three core cycles after the synchronized reset and ends
                             seven cycles after it. s_axis_pilot_tready is low while the core is in
-                            reset. The AXI4-Lite readies fall within two core cycles and stay low for
-                            four lite_clk cycles after the core reset ends. An access accepted and not
+                            reset. The AXI4-Lite readies fall within two core cycles and stay low
+                            until the core logic reset has ended. An access accepted and not
                             yet answered when the core reset arrives is answered with SLVERR, and a
                             Wiener write so answered may or may not have been performed. A response
                             already presented is kept. Every register except the Wiener table takes its

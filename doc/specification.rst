@@ -365,9 +365,16 @@ table is a core_clk register, and requests cross by a toggle handshake that need
 Each domain has an active-low reset, asserted asynchronously at the pin and synchronized in its own domain
 by a two-flop synchronizer. Registers are reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. The core logic reset starts three core cycles after the synchronized core reset and
-ends seven cycles after it. The AXI4-Lite side sees the synchronized core reset, drops its readies within
-two core cycles and keeps them low for four lite cycles after it ends, so no access is accepted while the
-core logic is in reset. The core reset pin must be held low for at least two core cycles.
+ends seven cycles after it, so a synchronized reset of one cycle still gives five cycles of logic reset.
+The AXI4-Lite side is held in a window that runs from the synchronized core reset to the cycle before the
+last cycle of the core logic reset. In that window it answers every outstanding access with SLVERR,
+issues no request and keeps its readies low, so no access is accepted while the core logic is in reset.
+The request and acknowledge toggles stay matched across either reset: the core copies the request toggle
+into its acknowledge toggle during its logic reset, and a lite reset clears both. The lite logic reset
+follows the synchronized lite reset by one lite cycle, and the synchronized reset already holds the
+readies low. A ready rises only for valids seen at two lite edges in a row, so an access presented after
+lite_rst_n is sampled low is accepted after the lite reset and answered. The core reset pin must be held
+low for at least two core cycles.
 
 The block has two modes. In func scan_en is 0. In shift scan_en is 1, both clock ports run at 10.000 ns in
 phase, and eight scan chains are shifted. Full scan covers every flop except the first stage of each reset

@@ -57,6 +57,7 @@ TOP_UNITS = {
     "u_lite_reset_sync": "resets",
     "core_rst_delay":    "resets",
     "rst":               "resets",
+    "lite_rst":          "resets",
 }
 
 

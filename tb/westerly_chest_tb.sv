@@ -38,6 +38,22 @@ module westerly_chest_tb;
   localparam logic [7:0] OP_END         = 8'h0F;
   localparam logic [7:0] OP_WRITE_PAIR  = 8'h10;
 
+  // Accesses caught by resets
+  localparam logic [7:0] OP_CAUGHT_WRITE = 8'h11;
+  localparam logic [7:0] OP_READ_CAUGHT  = 8'h12;
+  localparam logic [7:0] OP_CORE_PULSE   = 8'h13;
+  localparam logic [7:0] OP_LITE_CAUGHT  = 8'h14;
+
+  // Edges after a low reset pin sample at which the logic behind it is in
+  // reset, in core edges for core_rst_n and lite edges for lite_rst_n. The
+  // two-stage synchronizers give two edges, and the core logic reset adds
+  // three at the start and seven at the end. A reset step ends RESET_QUIET
+  // core edges after the pin rises.
+  localparam int     CORE_LOGIC_FIRST = 5;
+  localparam int     CORE_LOGIC_LAST  = 9;
+  localparam int     LITE_LOGIC_DELAY = 2;
+  localparam int     RESET_QUIET      = 16;
+
   localparam logic [135:0] EXPECT_END = '1;
 
   // ---------------------------------------------------------------------------
@@ -471,6 +487,42 @@ module westerly_chest_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // AXI4-Lite handshakes around resets
+  // ---------------------------------------------------------------------------
+  // The core pin is sampled at the falling edge, where it already holds the
+  // value that the next rising edge takes, so the history is settled before
+  // the lite process reads it at that rising edge.
+  logic [15:0]                 core_pin_history = '1;
+  logic [LITE_LOGIC_DELAY-1:0] lite_pin_history = '1;
+
+  // Caught access state
+  logic [1:0]                  caught_response  = 2'b00;
+  bit                          axil_kept        = 1'b0;
+
+  always @(negedge core_clk)
+    core_pin_history = {core_pin_history[14:0], core_rst_n};
+
+  function automatic bit core_logic_in_reset();
+    for (int age = CORE_LOGIC_FIRST; age <= CORE_LOGIC_LAST; age++)
+      if (!core_pin_history[age])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge lite_clk) begin
+    logic [2:0] taken;
+
+    taken = {s_axil_awvalid && s_axil_awready, s_axil_wvalid && s_axil_wready, s_axil_arvalid && s_axil_arready};
+    if (checking && taken != 3'b000) begin
+      if (core_logic_in_reset())
+        report_error($sformatf("AXI4-Lite handshake aw/w/ar %b while the core logic is in reset", taken));
+      if (!lite_pin_history[LITE_LOGIC_DELAY-1])
+        report_error($sformatf("AXI4-Lite handshake aw/w/ar %b while the lite logic is in reset", taken));
+    end
+    lite_pin_history = {lite_pin_history[LITE_LOGIC_DELAY-2:0], lite_rst_n};
+  end
+
+  // ---------------------------------------------------------------------------
   // AXI4-Lite master
   // ---------------------------------------------------------------------------
   typedef enum logic [2:0] {
@@ -507,7 +559,7 @@ module westerly_chest_tb;
   logic [1:0]  pair_response [2];
 
   always @(posedge lite_clk) begin
-    if (lite_reset_cycles != 0) begin
+    if (lite_reset_cycles != 0 && !axil_kept) begin
       axil_state = AXIL_IDLE;
       axil_busy  = 1'b0;
       axil_open  = 1'b0;
@@ -743,6 +795,58 @@ module westerly_chest_tb;
       @(posedge core_clk);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Access presented across a reset
+  // ---------------------------------------------------------------------------
+  // Counts falling edges from the one after a lite rising edge E. An access
+  // started at falling edge 2m is sampled first at E + 2m + 4. A core reset
+  // started at falling edge r is first sampled low at E + r + 2, and a lite
+  // reset started at falling edge 2q at E + 2q + 4. The offset is the first
+  // low edge against the first valid edge, in core or lite edges.
+  task automatic present_across_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                      input int offset, input int unsigned length, input bit core);
+    int    start_count;
+    int    reset_count;
+    string what;
+
+    if (core) begin
+      start_count = (offset < -2) ? 2 * ((-offset - 1) / 2) : 0;
+      reset_count = offset + 2 + start_count;
+    end
+    else begin
+      start_count = (offset < 0) ? -2 * offset : 0;
+      reset_count = 2 * offset + start_count;
+    end
+
+    do
+      @(posedge core_clk);
+    while (!lite_clk);
+    @(negedge core_clk);
+    for (int count = 0; count <= start_count || count <= reset_count; count++) begin
+      if (count == start_count) begin
+        axil_write   = write;
+        axil_address = address;
+        axil_data    = data;
+        axil_busy    = 1'b1;
+      end
+      if (count == reset_count) begin
+        if (core)
+          core_reset_cycles = length;
+        else
+          lite_reset_cycles = length;
+      end
+      @(negedge core_clk);
+    end
+
+    what = $sformatf("%0s of %h across a %0s reset", write ? "write" : "read", address, core ? "core" : "lite");
+    while (axil_busy || core_reset_cycles != 0 || lite_reset_cycles != 0) begin
+      @(posedge core_clk);
+      check_stall(what);
+    end
+    wait_core(RESET_QUIET);
+    progress_cycle = cycle;
+  endtask
+
   task automatic run_step(input logic [175:0] word);
     case (word[175:168])
       OP_PILOT: begin
@@ -889,6 +993,68 @@ module westerly_chest_tb;
             report_error($sformatf("write %0d of a pair, %h: bresp %b, expected %b", index, address,
                                    pair_response[index], response));
         end
+      end
+
+      // ---- Accesses caught by resets ------------------------------------------
+
+      // 0x11 CAUGHT_WRITE: [43:32] address, [31:0] data; [71:64] first core edge
+      // with core_rst_n low against the first edge that samples awvalid and
+      // wvalid, signed; [79:72] core edges with core_rst_n low. The response
+      // may be OKAY or SLVERR and is kept for READ_CAUGHT. No other access may
+      // be in flight and no pilot beat queued.
+      OP_CAUGHT_WRITE: begin
+        present_across_reset(1'b1, word[43:32], word[31:0], int'($signed(word[71:64])), 32'(word[79:72]), 1'b1);
+        caught_response = axil_response;
+        if (axil_response !== 2'b00 && axil_response !== 2'b10)
+          report_error($sformatf("write %h to %h caught by a core reset: bresp %b", word[31:0], word[43:32],
+                                 axil_response));
+      end
+
+      // 0x12 READ_CAUGHT: [43:32] address of the last CAUGHT_WRITE, [31:0] its
+      // data, [95:64] the value before it. After OKAY the word must hold the
+      // data, after SLVERR either value.
+      OP_READ_CAUGHT: begin
+        axil_access(1'b0, word[43:32], '0);
+        if (axil_response !== 2'b00)
+          report_error($sformatf("read %h: rresp %b, expected 00", word[43:32], axil_response));
+        else if (axil_data !== word[31:0] && (caught_response !== 2'b10 || axil_data !== word[95:64]))
+          report_error($sformatf("write %h to %h caught by a core reset, bresp %b: the word reads %h", word[31:0],
+                                 word[43:32], caught_response, axil_data));
+      end
+
+      // 0x13 CORE_PULSE: [15:0] core edges with core_rst_n low; [16] clear for a
+      // first low edge on a lite rising edge, set for one a core edge later.
+      // No access may be in flight and no pilot beat queued.
+      OP_CORE_PULSE: begin
+        do
+          @(posedge core_clk);
+        while (!lite_clk);
+        @(negedge core_clk);
+        if (word[16])
+          @(negedge core_clk);
+        core_reset_cycles = 32'(word[15:0]);
+        while (core_reset_cycles != 0)
+          @(posedge core_clk);
+        wait_core(RESET_QUIET);
+        progress_cycle = cycle;
+      end
+
+      // 0x14 LITE_CAUGHT: [80] write, [43:32] address, [31:0] write data or
+      // expected read data, [85:84] expected response; [71:64] first lite edge
+      // with lite_rst_n low against the first lite edge that samples the
+      // valids, signed; [79:72] lite edges with lite_rst_n low. The master is
+      // left out of the lite reset and keeps the access presented.
+      OP_LITE_CAUGHT: begin
+        axil_kept = 1'b1;
+        present_across_reset(word[80], word[43:32], word[31:0], int'($signed(word[71:64])), 32'(word[79:72]),
+                             1'b0);
+        axil_kept = 1'b0;
+        if (axil_response !== word[85:84])
+          report_error($sformatf("%0s of %h across a lite reset: response %b, expected %b",
+                                 word[80] ? "write" : "read", word[43:32], axil_response, word[85:84]));
+        if (!word[80] && axil_data !== word[31:0])
+          report_error($sformatf("read %h across a lite reset: data %h, expected %h", word[43:32], axil_data,
+                                 word[31:0]));
       end
 
       default:

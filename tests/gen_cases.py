@@ -1043,6 +1043,146 @@ def case_malformed():
     return s
 
 
+# -----------------------------------------------------------------------------
+# AXI4-Lite accesses caught by resets
+# -----------------------------------------------------------------------------
+OP_CAUGHT_WRITE = 0x11
+OP_READ_CAUGHT  = 0x12
+OP_CORE_PULSE   = 0x13
+OP_LITE_CAUGHT  = 0x14
+
+
+class ResetScript(Script):
+    """Script whose accesses may be caught by a reset. A Wiener word written by
+    a caught write holds either value until it is written again."""
+
+    def __init__(self, name, seed):
+        super().__init__(name, seed)
+        self.unknown = set()
+        self.caught = None
+
+    def write(self, address, data):
+        response = super().write(address, data)
+        self.unknown.discard(address)
+        return response
+
+    def check_read(self, address, mask):
+        if address in self.unknown:
+            raise wc.ModelError("%s: read of 0x%03x, which a caught write left unknown" % (self.name, address))
+        super().check_read(address, mask)
+
+    def check_quiet(self):
+        if self.unsettled or self.model.slot_starts or self.response_pending:
+            raise wc.ModelError("%s: reset against an access needs an idle block" % self.name)
+
+    def caught_write(self, address, data, offset, length):
+        self.check_quiet()
+        self.check_write(address, data)
+        old, _ = self.model.read(address)
+        fields = (length << 72) | ((offset & 0xFF) << 64) | (address << 32) | data
+        self.emit(OP_CAUGHT_WRITE, fields)
+        self.model.core_reset()
+        self.unknown.add(address)
+        self.caught = (address, data, old)
+        self.estimate += CYCLES_ACCESS + 40
+
+    def read_caught(self):
+        address, data, old = self.caught
+        self.emit(OP_READ_CAUGHT, (old << 64) | (address << 32) | data)
+        self.estimate += CYCLES_ACCESS
+
+    def core_pulse(self, length, late=False):
+        self.check_quiet()
+        self.emit(OP_CORE_PULSE, (int(late) << 16) | length)
+        self.model.core_reset()
+        self.estimate += 40
+
+    def lite_caught(self, address, offset, length, data=None):
+        self.check_quiet()
+        write = data is not None
+        if write:
+            self.check_write(address, data)
+            response = self.model.write(address, data)
+        else:
+            self.check_read(address, 0xFFFFFFFF)
+            data, response = self.model.read(address)
+        fields = (response << 84) | (int(write) << 80) | (length << 72) | ((offset & 0xFF) << 64)
+        self.emit(OP_LITE_CAUGHT, fields | (address << 32) | data)
+        self.estimate += CYCLES_ACCESS + 4 * length + 30
+
+
+def random_wiener_word(rng):
+    return wc.wiener_word((rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)))
+
+
+def caught_trial(s, previous, caught, offset, length, odd):
+    """Write the word before, then a write to caught with the core reset at
+    offset. An odd trial has an odd number of accesses before the caught write
+    since the last reset."""
+    first, old, new = random_wiener_word(s.rng), random_wiener_word(s.rng), random_wiener_word(s.rng)
+    while new == old:
+        new = random_wiener_word(s.rng)
+    s.write(wc.REG_TABLE_LOCK, 1)
+    s.read(wc.REG_TABLE_LOCK)
+    s.write(caught, old)
+    if odd:
+        s.read(wc.REG_ID)
+    s.write(previous, first)
+    s.caught_write(caught, new, offset, length)
+    s.read(previous)
+    s.read_caught()
+
+
+def caught_writes(s):
+    """Core reset of three edges against a Wiener write"""
+    for odd in (True, False):
+        for offset in range(-2, 10):
+            caught_trial(s, wc.REG_WIENER + 4 * 40, wc.REG_WIENER + 4 * 86, offset, 3, odd)
+
+
+def one_edge_resets(s):
+    """Core reset seen at one edge only, against a Wiener write and with
+    nothing in flight"""
+    for odd in (True, False):
+        for offset in range(-6, 18):
+            caught_trial(s, wc.REG_WIENER + 4 * 108, wc.REG_WIENER + 4 * 109, offset, 1, odd)
+
+    # The long reset first matches both sides of the handover, so that the
+    # CONFIG write is the first or second access after it.
+    for late in (False, True):
+        for odd in (True, False):
+            s.core_pulse(16)
+            s.write(wc.REG_CONFIG, 10)
+            if not odd:
+                s.read(wc.REG_CONFIG)
+            s.idle_cycles(20)
+            s.core_pulse(1, late)
+            s.read(wc.REG_CONFIG)
+
+
+def lite_presented(s, writes=True, reads=True):
+    """Lite reset while a master outside it holds a write or a read presented.
+    The presentation goes from the edge after the first low sample to two
+    edges past the lite logic reset."""
+    value = 0x00300010
+    for length in (2, 3):
+        for offset in range(-1, -length - 4, -1):
+            value += 0x00010001
+            if writes:
+                s.lite_caught(wc.REG_THRESH0_LO, offset, length, value)
+            if reads:
+                s.lite_caught(wc.REG_THRESH0_LO, offset, length)
+
+
+def case_axil_resets():
+    s = ResetScript("axil_resets", 13)
+    caught_writes(s)
+    one_edge_resets(s)
+    lite_presented(s)
+    s.end()
+    return s
+
+
 CASES = {
     "workload":    case_workload,
     "registers":   case_registers,
@@ -1056,6 +1196,7 @@ CASES = {
     "buffers":     case_buffers,
     "resets":      case_resets,
     "malformed":   case_malformed,
+    "axil_resets": case_axil_resets,
 }
 
 

@@ -46,12 +46,12 @@ module westerly_chest_tb;
 
   // Edges after a low reset pin sample at which the logic behind it is in
   // reset, in core edges for core_rst_n and lite edges for lite_rst_n. The
-  // two-stage synchronizers give two edges, and the core logic reset adds
-  // three at the start and seven at the end. A reset step ends RESET_QUIET
-  // core edges after the pin rises.
+  // two-stage synchronizers give two edges, the core logic reset adds three
+  // at the start and seven at the end, and the lite logic reset register one.
+  // A reset step ends RESET_QUIET core edges after the pin rises.
   localparam int     CORE_LOGIC_FIRST = 5;
   localparam int     CORE_LOGIC_LAST  = 9;
-  localparam int     LITE_LOGIC_DELAY = 2;
+  localparam int     LITE_LOGIC_DELAY = 3;
   localparam int     RESET_QUIET      = 16;
 
   localparam logic [135:0] EXPECT_END = '1;

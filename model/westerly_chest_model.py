@@ -471,6 +471,8 @@ class SlotState:
         self.dmrs_count = config["dmrs_count"]
         self.dmrs_pos = list(config["dmrs_pos"])
         self.thresh = [list(row) for row in config["thresh"]]
+        self.min_spacing = config["min_spacing"]
+        self.weak_ratio = config["weak_ratio"]
         self.buffer = None
         self.done = set()
         self.absorbed = 0
@@ -512,9 +514,9 @@ class Block:
             "dmrs_count": DEFAULT_DMRS_COUNT,
             "dmrs_pos": list(DEFAULT_DMRS_POS),
             "thresh": [list(row) for row in DEFAULT_THRESH],
+            "min_spacing": DEFAULT_MIN_SPACING,
+            "weak_ratio": DEFAULT_WEAK_RATIO,
         }
-        self.min_spacing = DEFAULT_MIN_SPACING
-        self.weak_ratio = DEFAULT_WEAK_RATIO
         self.lock_request = 0
         self.lock_grant = 0
         self.status = 0
@@ -655,9 +657,12 @@ class Block:
             acc[3] = check_accumulator(cadd(acc[3], correlate_beat(self.stored(0, tone), samples)))
             acc[2] = check_accumulator(cadd(acc[2], correlate_beat(self.stored(1, tone), samples)))
 
+    # The search takes its limits from the snapshot of the slot in which the
+    # burst completed, so a SOLVER write during that slot is not seen.
     def complete_burst(self):
+        slot = self.slot
         self.last_burst = list(self.accumulators)
-        self.grid = grid_search(self.accumulators, self.min_spacing, self.weak_ratio)
+        self.grid = grid_search(self.accumulators, slot.min_spacing, slot.weak_ratio)
         self.burst_valid = 1
         self.bursts_completed += 1
         self.accumulators = [(0, 0)] * 4
@@ -712,8 +717,8 @@ class Block:
                 cfg["dmrs_count"] = data & 0x7
             cfg["dmrs_pos"] = [(data >> (4 + 4 * i)) & 0xF for i in range(MAX_DMRS)]
         elif address == REG_SOLVER:
-            self.min_spacing = data & 0x3F
-            self.weak_ratio = (data >> 8) & 0xF
+            cfg["min_spacing"] = data & 0x3F
+            cfg["weak_ratio"] = (data >> 8) & 0xF
         elif address in (REG_THRESH0_LO, REG_THRESH1_LO):
             row = cfg["thresh"][(address - REG_THRESH0_LO) // 8]
             row[0] = data & 0xFFFF
@@ -749,7 +754,7 @@ class Block:
             for i, pos in enumerate(cfg["dmrs_pos"]):
                 value |= pos << (4 + 4 * i)
         elif address == REG_SOLVER:
-            value = self.min_spacing | (self.weak_ratio << 8)
+            value = cfg["min_spacing"] | (cfg["weak_ratio"] << 8)
         elif address in (REG_THRESH0_LO, REG_THRESH1_LO):
             row = cfg["thresh"][(address - REG_THRESH0_LO) // 8]
             value = row[0] | (row[1] << 16)

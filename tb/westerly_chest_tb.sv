@@ -38,6 +38,9 @@ module westerly_chest_tb;
   localparam logic [7:0] OP_END         = 8'h0F;
   localparam logic [7:0] OP_WRITE_PAIR  = 8'h10;
 
+  // Slot snapshot and output start
+  localparam logic [7:0] OP_BEAT_WITHIN = 8'h18;
+
   localparam logic [135:0] EXPECT_END = '1;
 
   // ---------------------------------------------------------------------------
@@ -736,6 +739,45 @@ module westerly_chest_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Estimate beat within a bound of a pilot beat
+  // ---------------------------------------------------------------------------
+  // The marked beat is named by the number of beats queued after it, so the
+  // step must follow its queueing steps before that beat can transfer.
+  task automatic beat_within(input int unsigned beats, input int unsigned bound, input int unsigned after);
+    int unsigned     marked;
+    bit              transferred;
+    longint unsigned marked_cycle;
+    longint unsigned delay;
+
+    marked      = pilots_queued - after;
+    transferred = 1'b0;
+    if (after >= pilots_queued || pilots_accepted >= marked) begin
+      report_error($sformatf("marked pilot beat, %0d before the last queued, is not waiting in the queue", after));
+      return;
+    end
+
+    while (expect_index < beats) begin
+      @(posedge core_clk);
+      if (!transferred && pilots_accepted >= marked) begin
+        transferred  = 1'b1;
+        marked_cycle = cycle;
+      end
+      check_stall($sformatf("wait for beat %0d", beats));
+    end
+
+    if (!transferred) begin
+      report_error($sformatf("beat %0d received before pilot beat %0d transferred", beats, marked));
+      return;
+    end
+    delay = cycle - marked_cycle;
+    if (delay > bound)
+      report_error($sformatf("beat %0d follows pilot beat %0d by %0d cycles, at most %0d expected", beats, marked,
+                             delay, bound));
+    else
+      $display("step %0d: beat %0d follows pilot beat %0d by %0d cycles", step_index, beats, marked, delay);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Step sequencer
   // ---------------------------------------------------------------------------
   task automatic wait_core(input int unsigned count);
@@ -889,6 +931,13 @@ module westerly_chest_tb;
             report_error($sformatf("write %0d of a pair, %h: bresp %b, expected %b", index, address,
                                    pair_response[index], response));
         end
+      end
+
+      // 0x18 BEAT_WITHIN: [31:0] estimate beats to wait for, [63:32] most core
+      // cycles from the transfer of the marked pilot beat to the last of those
+      // beats, [95:64] pilot beats queued after the marked one
+      OP_BEAT_WITHIN: begin
+        beat_within(word[31:0], word[63:32], word[95:64]);
       end
 
       default:

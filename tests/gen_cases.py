@@ -307,8 +307,6 @@ class Script:
                 raise wc.ModelError("%s: table access at 0x%03x races an output phase" % (self.name, address))
         elif wc.REG_CONFIG <= address <= wc.REG_THRESH1_HI and self.unsettled_start:
             raise wc.ModelError("%s: configuration write races a queued slot start" % self.name)
-        elif address == wc.REG_SOLVER and self.unsettled:
-            raise wc.ModelError("%s: SOLVER write races queued pilots" % self.name)
 
     def check_read(self, address, mask):
         if not mask:
@@ -1043,6 +1041,134 @@ def case_malformed():
     return s
 
 
+# -----------------------------------------------------------------------------
+# Slot snapshot and output start
+# -----------------------------------------------------------------------------
+OP_BEAT_WITHIN = 0x18
+
+# Most core cycles from the last beat of the DMRS symbol that completes a slot
+# at 4 PRBs to the slot's first estimate beat. The start takes about 90 cycles,
+# and every further DMRS symbol of 24 beats that delayed it would add 192.
+OUTPUT_START_CYCLES = 300
+
+
+def beat_within(s, count, cycles, after):
+    """Waits for estimate beat count, which must follow the pilot beat queued
+    after beats before the last one by at most cycles."""
+    if count > len(s.model.expected):
+        raise wc.ModelError("%s: waiting for beat %d of %d" % (s.name, count, len(s.model.expected)))
+    s.emit(OP_BEAT_WITHIN, (after << 64) | (cycles << 32) | count)
+    s.waited = max(s.waited, count)
+    s.idle = 0
+
+
+def dmrs_layout(s):
+    config = s.model.config
+    return [(l, D) for l in config["dmrs_pos"][:config["dmrs_count"]]]
+
+
+def case_config_snapshot():
+    s = Script("config_snapshot", 13)
+    s.load_wiener(TABLE)
+    s.configure(n_prb=6, dmrs=dmrs_config(2, 7, 11))
+    channel = Channel(1313, [(17.0, 6000), (-10.0, 4500)])
+    s.slot(channel, 0, [(4, T), (8, T)])
+    s.slot(channel, 1, [(2, D), (4, T), (7, D), (8, T), (11, D)])
+    require(s.model.bursts_completed == 1, "config_snapshot: burst")
+    s.settle()
+
+    # Each write is answered while the slot-start beat before it still waits
+    # in the input buffer behind the last beats of the slot before that one.
+    # The following slot uses the old value and the one after it the new.
+    s.pilot_gaps(0)
+    writes = ((wc.REG_CONFIG, 3),
+              (wc.REG_DMRS, 2 | 2 << 4 | 11 << 8),
+              (wc.REG_THRESH0_LO, 0xFFFFFFFF))
+    pending = s.make_slot(channel, 2, dmrs_layout(s))
+    for number, (address, value) in enumerate(writes, 3):
+        following = s.make_slot(channel, number, dmrs_layout(s))
+        s.pilots(pending + following[:1])
+        s.wait_pilots()
+        s.write(address, value)
+        pending = following[1:]
+    s.pilots(pending)
+    slot = s.model.slot
+    quiet = wc.pseudoinverse(slot.dmrs_count, slot.dmrs_pos, *s.model.grid, s.model.config["thresh"])
+    require(quiet.sets != slot.buffer.sets, "config_snapshot: THRESH0 leaves the sets")
+    s.slot(channel, 6, dmrs_layout(s))
+    s.pilot_gaps(PILOT_GAP_PERCENT)
+    require([b.n_prb for b in s.model.solved] == [6, 6, 6, 3, 3, 3], "config_snapshot: slot sizes")
+    require([b.dmrs_count for b in s.model.solved] == [3, 3, 3, 3, 2, 2], "config_snapshot: DMRS counts")
+    s.settle()
+    s.check_status()
+    s.check_slots()
+    s.end()
+    return s
+
+
+def case_solver_snapshot():
+    s = Script("solver_snapshot", 14)
+    s.configure(n_prb=1, solver=(2, 0))
+    channel = Channel(1404, [(-14.0, 9000), (14.0, 3000)])
+    pair = [(3, T), (7, T)]
+    wide = (40, 15)
+    close = (2, 0)
+
+    # SOLVER written between C and D of a burst
+    s.slot(channel, 0, pair)
+    beats = s.make_slot(channel, 1, pair)
+    s.pilots(beats[:3])
+    s.wait_pilots()
+    s.configure(solver=wide)
+    s.pilots(beats[3:])
+    require(s.model.grid == (18, 51, 1) and wc.grid_search(s.model.last_burst, *wide)[2] == 0,
+            "solver_snapshot: first search")
+    s.settle(DOPPLER_SETTLE)
+    s.check_doppler()
+
+    # SOLVER written as the grid search of the burst begins
+    s.slot(channel, 2, pair)
+    s.slot(channel, 3, pair)
+    s.wait_pilots()
+    s.configure(solver=close)
+    require(s.model.grid[2] == 0 and wc.grid_search(s.model.last_burst, *close)[2] == 1,
+            "solver_snapshot: second search")
+    s.settle(DOPPLER_SETTLE)
+    s.check_doppler()
+
+    # the write applies from the next slot
+    s.slot(channel, 4, pair)
+    s.slot(channel, 5, pair)
+    require(s.model.grid[2] == 1, "solver_snapshot: third search")
+    s.settle(DOPPLER_SETTLE)
+    s.check_doppler()
+    s.check_status()
+    s.end()
+    return s
+
+
+def case_complete_slot():
+    s = Script("complete_slot", 15)
+    s.load_wiener(TABLE)
+    s.configure(n_prb=4, dmrs=dmrs_config(2))
+    channel = Channel(1515, [(12.0, 6000), (-20.0, 4000)])
+
+    # DMRS symbols after the slot is complete must not delay its output
+    s.pilot_gaps(0)
+    for number, symbols in enumerate(((2,), (2, 5, 7, 9))):
+        beats = s.make_slot(channel, number, [(l, D) for l in symbols])
+        s.pilots(beats)
+        beat_within(s, s.model.slot_starts[-1] + 1, OUTPUT_START_CYCLES, len(beats) - 6 * 4)
+        s.wait_beats()
+    s.pilot_gaps(PILOT_GAP_PERCENT)
+    s.settle()
+    require(s.model.status == wc.STATUS_DMRS_UNMATCHED, "complete_slot: unmatched symbols")
+    s.check_status()
+    s.check_slots()
+    s.end()
+    return s
+
+
 CASES = {
     "workload":    case_workload,
     "registers":   case_registers,
@@ -1056,6 +1182,9 @@ CASES = {
     "buffers":     case_buffers,
     "resets":      case_resets,
     "malformed":   case_malformed,
+    "config_snapshot": case_config_snapshot,
+    "solver_snapshot": case_solver_snapshot,
+    "complete_slot":   case_complete_slot,
 }
 
 
@@ -1068,11 +1197,11 @@ def main():
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
 
-    print("%-12s %7s %7s %8s %9s" % ("case", "steps", "beats", "slots", "cycles"))
+    print("%-16s %7s %7s %8s %9s" % ("case", "steps", "beats", "slots", "cycles"))
     for name in args.cases:
         script = CASES[name]()
         script.write_files(os.path.join(args.out, name))
-        print("%-12s %7d %7d %8d %9d" % (name, len(script.steps), len(script.model.expected),
+        print("%-16s %7d %7d %8d %9d" % (name, len(script.steps), len(script.model.expected),
                                         len(script.model.slot_starts), script.estimate))
         if name == "workload":
             ideal = sum(4 * 14 * 12 * b.n_prb // 2 for b in script.model.solved)

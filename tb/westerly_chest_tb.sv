@@ -38,6 +38,22 @@ module westerly_chest_tb;
   localparam logic [7:0] OP_END         = 8'h0F;
   localparam logic [7:0] OP_WRITE_PAIR  = 8'h10;
 
+  // Accesses caught by resets
+  localparam logic [7:0] OP_CAUGHT_WRITE = 8'h11;
+  localparam logic [7:0] OP_READ_CAUGHT  = 8'h12;
+  localparam logic [7:0] OP_CORE_PULSE   = 8'h13;
+  localparam logic [7:0] OP_LITE_CAUGHT  = 8'h14;
+
+  // Edges after a low reset pin sample at which the logic behind it is in
+  // reset, in core edges for core_rst_n and lite edges for lite_rst_n. The
+  // two-stage synchronizers give two edges, and the core logic reset adds
+  // three at the start and seven at the end. A reset step ends RESET_QUIET
+  // core edges after the pin rises.
+  localparam int     CORE_LOGIC_FIRST = 5;
+  localparam int     CORE_LOGIC_LAST  = 9;
+  localparam int     LITE_LOGIC_DELAY = 2;
+  localparam int     RESET_QUIET      = 16;
+
   // Slot snapshot and output start
   localparam logic [7:0] OP_BEAT_WITHIN = 8'h18;
 
@@ -47,6 +63,7 @@ module westerly_chest_tb;
   // Run options
   // ---------------------------------------------------------------------------
   string       case_name = "workload";
+  string       then_cases = "";
   int unsigned seed      = 1;
   real         period_ns = 1.0;
   bit          workload  = 1'b0;
@@ -474,6 +491,42 @@ module westerly_chest_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // AXI4-Lite handshakes around resets
+  // ---------------------------------------------------------------------------
+  // The core pin is sampled at the falling edge, where it already holds the
+  // value that the next rising edge takes, so the history is settled before
+  // the lite process reads it at that rising edge.
+  logic [15:0]                 core_pin_history = '1;
+  logic [LITE_LOGIC_DELAY-1:0] lite_pin_history = '1;
+
+  // Caught access state
+  logic [1:0]                  caught_response  = 2'b00;
+  bit                          axil_kept        = 1'b0;
+
+  always @(negedge core_clk)
+    core_pin_history = {core_pin_history[14:0], core_rst_n};
+
+  function automatic bit core_logic_in_reset();
+    for (int age = CORE_LOGIC_FIRST; age <= CORE_LOGIC_LAST; age++)
+      if (!core_pin_history[age])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge lite_clk) begin
+    logic [2:0] taken;
+
+    taken = {s_axil_awvalid && s_axil_awready, s_axil_wvalid && s_axil_wready, s_axil_arvalid && s_axil_arready};
+    if (checking && taken != 3'b000) begin
+      if (core_logic_in_reset())
+        report_error($sformatf("AXI4-Lite handshake aw/w/ar %b while the core logic is in reset", taken));
+      if (!lite_pin_history[LITE_LOGIC_DELAY-1])
+        report_error($sformatf("AXI4-Lite handshake aw/w/ar %b while the lite logic is in reset", taken));
+    end
+    lite_pin_history = {lite_pin_history[LITE_LOGIC_DELAY-2:0], lite_rst_n};
+  end
+
+  // ---------------------------------------------------------------------------
   // AXI4-Lite master
   // ---------------------------------------------------------------------------
   typedef enum logic [2:0] {
@@ -510,7 +563,7 @@ module westerly_chest_tb;
   logic [1:0]  pair_response [2];
 
   always @(posedge lite_clk) begin
-    if (lite_reset_cycles != 0) begin
+    if (lite_reset_cycles != 0 && !axil_kept) begin
       axil_state = AXIL_IDLE;
       axil_busy  = 1'b0;
       axil_open  = 1'b0;
@@ -785,6 +838,58 @@ module westerly_chest_tb;
       @(posedge core_clk);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Access presented across a reset
+  // ---------------------------------------------------------------------------
+  // Counts falling edges from the one after a lite rising edge E. An access
+  // started at falling edge 2m is sampled first at E + 2m + 4. A core reset
+  // started at falling edge r is first sampled low at E + r + 2, and a lite
+  // reset started at falling edge 2q at E + 2q + 4. The offset is the first
+  // low edge against the first valid edge, in core or lite edges.
+  task automatic present_across_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                      input int offset, input int unsigned length, input bit core);
+    int    start_count;
+    int    reset_count;
+    string what;
+
+    if (core) begin
+      start_count = (offset < -2) ? 2 * ((-offset - 1) / 2) : 0;
+      reset_count = offset + 2 + start_count;
+    end
+    else begin
+      start_count = (offset < 0) ? -2 * offset : 0;
+      reset_count = 2 * offset + start_count;
+    end
+
+    do
+      @(posedge core_clk);
+    while (!lite_clk);
+    @(negedge core_clk);
+    for (int count = 0; count <= start_count || count <= reset_count; count++) begin
+      if (count == start_count) begin
+        axil_write   = write;
+        axil_address = address;
+        axil_data    = data;
+        axil_busy    = 1'b1;
+      end
+      if (count == reset_count) begin
+        if (core)
+          core_reset_cycles = length;
+        else
+          lite_reset_cycles = length;
+      end
+      @(negedge core_clk);
+    end
+
+    what = $sformatf("%0s of %h across a %0s reset", write ? "write" : "read", address, core ? "core" : "lite");
+    while (axil_busy || core_reset_cycles != 0 || lite_reset_cycles != 0) begin
+      @(posedge core_clk);
+      check_stall(what);
+    end
+    wait_core(RESET_QUIET);
+    progress_cycle = cycle;
+  endtask
+
   task automatic run_step(input logic [175:0] word);
     case (word[175:168])
       OP_PILOT: begin
@@ -933,6 +1038,70 @@ module westerly_chest_tb;
         end
       end
 
+      // ---- Accesses caught by resets ------------------------------------------
+
+      // 0x11 CAUGHT_WRITE: [43:32] address, [31:0] data; [71:64] first core edge
+      // with core_rst_n low against the first edge that samples awvalid and
+      // wvalid, signed; [79:72] core edges with core_rst_n low. The response
+      // may be OKAY or SLVERR and is kept for READ_CAUGHT. No other access may
+      // be in flight and no pilot beat queued.
+      OP_CAUGHT_WRITE: begin
+        present_across_reset(1'b1, word[43:32], word[31:0], int'($signed(word[71:64])), 32'(word[79:72]), 1'b1);
+        caught_response = axil_response;
+        if (axil_response !== 2'b00 && axil_response !== 2'b10)
+          report_error($sformatf("write %h to %h caught by a core reset: bresp %b", word[31:0], word[43:32],
+                                 axil_response));
+      end
+
+      // 0x12 READ_CAUGHT: [43:32] address of the last CAUGHT_WRITE, [31:0] its
+      // data, [95:64] the value before it. After OKAY the word must hold the
+      // data, after SLVERR either value.
+      OP_READ_CAUGHT: begin
+        axil_access(1'b0, word[43:32], '0);
+        if (axil_response !== 2'b00)
+          report_error($sformatf("read %h: rresp %b, expected 00", word[43:32], axil_response));
+        else if (axil_data !== word[31:0] && (caught_response !== 2'b10 || axil_data !== word[95:64]))
+          report_error($sformatf("write %h to %h caught by a core reset, bresp %b: the word reads %h", word[31:0],
+                                 word[43:32], caught_response, axil_data));
+      end
+
+      // 0x13 CORE_PULSE: [15:0] core edges with core_rst_n low; [16] clear for a
+      // first low edge on a lite rising edge, set for one a core edge later.
+      // No access may be in flight and no pilot beat queued.
+      OP_CORE_PULSE: begin
+        do
+          @(posedge core_clk);
+        while (!lite_clk);
+        @(negedge core_clk);
+        if (word[16])
+          @(negedge core_clk);
+        core_reset_cycles = 32'(word[15:0]);
+        while (core_reset_cycles != 0)
+          @(posedge core_clk);
+        wait_core(RESET_QUIET);
+        progress_cycle = cycle;
+      end
+
+      // 0x14 LITE_CAUGHT: [80] write, [43:32] address, [31:0] write data or
+      // expected read data, [85:84] expected response; [71:64] first lite edge
+      // with lite_rst_n low against the first lite edge that samples the
+      // valids, signed; [79:72] lite edges with lite_rst_n low. The master is
+      // left out of the lite reset and keeps the access presented.
+      OP_LITE_CAUGHT: begin
+        axil_kept = 1'b1;
+        present_across_reset(word[80], word[43:32], word[31:0], int'($signed(word[71:64])), 32'(word[79:72]),
+                             1'b0);
+        axil_kept = 1'b0;
+        if (axil_response !== word[85:84])
+          report_error($sformatf("%0s of %h across a lite reset: response %b, expected %b",
+                                 word[80] ? "write" : "read", word[43:32], axil_response, word[85:84]));
+        if (!word[80] && axil_data !== word[31:0])
+          report_error($sformatf("read %h across a lite reset: data %h, expected %h", word[43:32], axil_data,
+                                 word[31:0]));
+      end
+
+      // ---- Slot snapshot and output start -------------------------------------
+
       // 0x18 BEAT_WITHIN: [31:0] estimate beats to wait for, [63:32] most core
       // cycles from the transfer of the marked pilot beat to the last of those
       // beats, [95:64] pilot beats queued after the marked one
@@ -945,40 +1114,22 @@ module westerly_chest_tb;
     endcase
   endtask
 
-  task automatic run_end();
-    while (expected_beats[expect_index] !== EXPECT_END) begin
-      @(posedge core_clk);
-      check_stall($sformatf("wait for beat %0d at the end", expect_index));
-    end
-    wait_core(END_IDLE);
-    if (hold_armed)
-      report_error($sformatf("pilot tready was not held low for %0d cycles", hold_cycles));
-    finish_run(error_count == 0);
-    forever
-      @(posedge core_clk);
-  endtask
-
-  initial begin
+  // ---------------------------------------------------------------------------
+  // Case files and chained cases
+  // ---------------------------------------------------------------------------
+  // +then=NAME[,NAME...] runs further cases after the first one, each from a
+  // core and a lite reset with the pilot queue flushed.
+  task automatic load_case(input string name);
     string steps_file;
     string expect_file;
     int    last_beat;
 
-    void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("seed=%d", seed));
-    workload     = (case_name == "workload");
-    if (workload)
-      pilot_gap_pct = 0;
-    pilot_random = pilot_random ^ (seed * 32'h9e3779b9);
-    ready_random = ready_random ^ (seed * 32'h85ebca6b);
-    axil_random  = axil_random ^ (seed * 32'hc2b2ae35);
-
-    // Case files
     foreach (steps[i])
       steps[i] = '0;
     foreach (expected_beats[i])
       expected_beats[i] = '0;
-    steps_file  = {"tests/cases/", case_name, "/steps.hex"};
-    expect_file = {"tests/cases/", case_name, "/expect.hex"};
+    steps_file  = {"tests/cases/", name, "/steps.hex"};
+    expect_file = {"tests/cases/", name, "/expect.hex"};
     $readmemh(steps_file, steps);
     $readmemh(expect_file, expected_beats);
     last_beat = -1;
@@ -989,19 +1140,88 @@ module westerly_chest_tb;
       abort_run($sformatf("no steps read from %s", steps_file));
     if (last_beat < 0)
       abort_run($sformatf("no end line in %s", expect_file));
+    $display("case %s: seed %0d, period %0.3f ns, %0d expected beats, LANES %0d", name, seed, period_ns,
+             last_beat, wc_pkg::LANES);
+  endtask
+
+  task automatic next_case(output string name);
+    int comma;
+    comma = -1;
+    for (int i = 0; i < then_cases.len(); i++)
+      if (comma < 0 && then_cases[i] == ",")
+        comma = i;
+    if (comma < 0) begin
+      name       = then_cases;
+      then_cases = "";
+    end
+    else begin
+      name       = then_cases.substr(0, comma - 1);
+      then_cases = then_cases.substr(comma + 1, then_cases.len() - 1);
+    end
+  endtask
+
+  task automatic start_chained_case();
+    string name;
+    next_case(name);
+    pilot_flush       = 1'b1;
+    boundary_active   = 1'b0;
+    core_reset_cycles = 20;
+    lite_reset_cycles = 10;
+    while (core_reset_cycles != 0 || lite_reset_cycles != 0)
+      @(posedge core_clk);
+    wait_core(20);
+    ready_mode      = 8'd0;
+    hold_armed      = 1'b0;
+    hold_limit      = 0;
+    pilot_gap_pct   = PILOT_GAP_PCT;
+    expect_index    = 0;
+    slot_open       = 1'b0;
+    case_name       = name;
+    load_case(name);
+    progress_cycle  = cycle;
+  endtask
+
+  task automatic run_end();
+    while (expected_beats[expect_index] !== EXPECT_END) begin
+      @(posedge core_clk);
+      check_stall($sformatf("wait for beat %0d at the end", expect_index));
+    end
+    wait_core(END_IDLE);
+    if (hold_armed)
+      report_error($sformatf("pilot tready was not held low for %0d cycles", hold_cycles));
+    if (then_cases.len() != 0)
+      return;
+    finish_run(error_count == 0);
+    forever
+      @(posedge core_clk);
+  endtask
+
+  initial begin
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("then=%s", then_cases));
+    void'($value$plusargs("seed=%d", seed));
+    workload     = (case_name == "workload");
+    if (workload)
+      pilot_gap_pct = 0;
+    pilot_random = pilot_random ^ (seed * 32'h9e3779b9);
+    ready_random = ready_random ^ (seed * 32'h85ebca6b);
+    axil_random  = axil_random ^ (seed * 32'hc2b2ae35);
 
     // Power-on reset of both domains
     while (core_reset_cycles != 0 || lite_reset_cycles != 0)
       @(posedge core_clk);
-    $display("case %s: seed %0d, period %0.3f ns, %0d expected beats, LANES %0d", case_name, seed, period_ns,
-             last_beat, wc_pkg::LANES);
+    load_case(case_name);
     checking       = 1'b1;
     progress_cycle = cycle;
 
     for (step_index = 0; step_index < MAX_STEPS; step_index++) begin
-      if (steps[step_index][175:168] == OP_END)
+      if (steps[step_index][175:168] == OP_END) begin
         run_end();
-      run_step(steps[step_index]);
+        start_chained_case();
+        step_index = -1;
+      end
+      else
+        run_step(steps[step_index]);
     end
     abort_run("step list has no END");
   end

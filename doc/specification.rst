@@ -462,5 +462,15 @@ Release 1.1 lifted the freeze for area recovery and set it again at commit 9d293
 its own hierarchy through synthesis"), before the back end of run r19. The lane forms each complex product
 from three Booth products kept in carry-save form (section 4.5, commit af3e7c6), drops the copies of its
 operand registers, and carries ``keep_hierarchy``, so that synthesis maps it apart from the rest of the
-block before the flow flattens the netlist (run r18). Only ``rtl/wc_lane.sv`` changed. Every output of the reference model and the latency at the ports are
-unchanged, and the twelve bench runs give the same cycle counts as release 1.0.
+block before the flow flattens the netlist (run r18). Only ``rtl/wc_lane.sv`` changed. Every output of the
+reference model and the latency at the ports are unchanged, and the twelve bench runs give the same cycle
+counts as release 1.0.
+
+Release 1.2 lifted the freeze to repair six defects found at the ports of release 1.1 (design review,
+section 3) and set it again at commit b80a511, before the back end of run r21. The input buffer keeps the
+configuration of each slot-start beat, the correlator and solver carry SOLVER from the slot snapshot, the
+slot control discards every symbol of a complete slot, and the AXI4-Lite side and the register block
+handle both resets as section 5 states. The synthesis grew by 405 cells (121,851) and 86 um2 of cells at
+the floorplan stage (15,826 um2), so release 1.2 keeps the outline of release 1.1. An AXI4-Lite access
+takes one lite cycle more, and the workload run takes 175,205 cycles against 174,941, at the same
+throughput.

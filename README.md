@@ -176,7 +176,20 @@ The test command, which `.ci/run` calls:
 It runs `signoff run signoff/westerly_chest.toml --only lock,design,bench,coverage,mutants` beside the flow
 from synthesis through placement, then `signoff run --early` on the placed database,
 `scripts/check_floorplan.py` and the four-state reset check in Icarus (`scripts/check_x_after_reset.py`).
-The function checks take 4 cores and the flow 10. The aim for the whole command is 60 minutes.
+The function checks take 4 cores and the flow 10. The CI build places for wirelength alone, because its
+gates (constraints, macros, supplies, floorplan and scan) do not depend on timing; `make signoff` places
+timing-driven. The requirements aim at 20 minutes for CI. On a clean clone of ba6aebc with an empty HOME,
+`.ci/run` passed in 9 min 35 s, measured beside a 12-thread layout run, as the table below gives.
+
+| Part of `make ci` | Minutes |
+|---|---|
+| Function checks beside the flow: lock, design, bench and coverage 0.7, mutants 4.8 | 4.8 |
+| Synthesis | 4.0 |
+| Floorplan, macros, pins, power grid, scan replacement | 1.3 |
+| Global placement, wirelength-driven (timing-driven: 22.7 on 86c16b5) | 0.9 |
+| Scan stitch, placement gates in both modes, detailed placement with repair | 1.7 |
+| `signoff run --early` | 1.4 |
+| Floorplan and scan script, four-state reset check | 0.2 |
 
 | Target | What it does |
 |---|---|

@@ -62,6 +62,11 @@ proc choose_swaps {list_file} {
   }
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::clock_layers
   global_route -start_incremental
+
+  # Scan flops may take the SLVT flavour of their own footprint here. The
+  # lane's product registers launch the worst paths, whose gates are SLVT
+  # already, and the SLVT flop is about 14 ps faster from clock to QN at SS.
+  unset_dont_use [get_lib_cells */SDFH*_ASAP7_75t_SL]
   repair_timing -setup -setup_margin $::setup_margin_ps -sequence vt_swap -max_utilization $::max_utilization \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -skip_size_down -skip_last_gasp
 

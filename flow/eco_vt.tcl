@@ -96,10 +96,13 @@ proc apply_swaps {list_file} {
     if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
-    if {[llength $line] != 2} {
+    # Names keep their escaped brackets, so the line is split on white space
+    # and never read as a Tcl list.
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 2} {
       utl::error FLW 72 "unparsed line in [file tail $list_file]: $line"
     }
-    lassign $line name master_name
+    lassign $fields name master_name
     set inst [$::block findInst $name]
     set master [[ord::get_db] findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} {

@@ -18,7 +18,8 @@ $(eval $(call stage,5_1_global_route,4_1_cts,global_route,$(SDC) $(BACKEND_TCL),
 $(eval $(call stage,5_2_detail_route,5_1_global_route,detail_route,$(BACKEND_TCL),$(ROUTE_THREADS)))
 $(eval $(call stage,5_3_eco,5_2_detail_route,eco,$(SDC) $(BACKEND_TCL),$(ECO_THREADS)))
 $(eval $(call stage,5_4_eco_vt,5_3_eco,eco_vt,$(SDC) $(BACKEND_TCL) $(BUILD)/5_3_eco.spef,$(FINISH_THREADS)))
-$(eval $(call stage,6_final,5_4_eco_vt,finish,$(SDC) $(BACKEND_TCL),$(FINISH_THREADS)))
+$(eval $(call stage,5_5_supply_straps,5_4_eco_vt,supply_straps,,$(FINISH_THREADS)))
+$(eval $(call stage,6_final,5_5_supply_straps,finish,$(SDC) $(BACKEND_TCL),$(FINISH_THREADS)))
 
 $(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb ;
 

@@ -3,11 +3,12 @@
 # ==============================================================================
 # Run r21 missed the static drop limit on VDD (2.20%) in the rows above the
 # estimate banks, where the macro clock buffers and tree leaves gather. Each
-# M7 strap takes its current from M8 only every 21.6 um, so an M8 strap is
-# added halfway between each pair of the grid's own, with the same vias to
-# M7 and M9. Only supply nets use M8 and M9, so the routed signals are not
-# touched. A strap keeps to the span that both neighbours share, which keeps
-# it off the notch.
+# M7 strap takes its current from M8 only every 21.6 um, so three M8 straps
+# are added between each pair of the grid's own, at a quarter of their pitch,
+# with the same vias to M7 and M9. Only supply nets use M8 and M9, so the
+# routed signals are not touched. A strap keeps to the span that both
+# neighbours share, which keeps it off the notch, and a via is copied only
+# where the strap that it reaches on M7 or M9 lies under it.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -39,34 +40,44 @@ foreach net_name {VDD VSS} {
   foreach swire [$net getSWires] {
     set straps [strap_boxes $swire $m8]
     set ends [concat [strap_boxes $swire [$tech findLayer M7]] [strap_boxes $swire [$tech findLayer M9]]]
-    set vias [lmap box [$swire getWires] {expr {[$box isVia] ? $box : [continue]}}]
+    set vias {}
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+      if {[$via getBottomLayer] eq $m8 || [$via getTopLayer] eq $m8} {
+        lappend vias $box
+      }
+    }
 
     foreach lower [lrange $straps 0 end-1] upper [lrange $straps 1 end] {
-      set shift [expr {([$upper yMin] - [$lower yMin]) / 2}]
       set x_min [expr {max([$lower xMin], [$upper xMin])}]
       set x_max [expr {min([$lower xMax], [$upper xMax])}]
       if {$x_max <= $x_min} {
         continue
       }
-      set y_min [expr {[$lower yMin] + $shift}]
-      odb::dbSBox_create $swire $m8 $x_min $y_min $x_max [expr {[$lower yMax] + $shift}] STRIPE
-      incr added_straps
+      foreach quarter {1 2 3} {
+        set shift [expr {$quarter * ([$upper yMin] - [$lower yMin]) / 4}]
+        odb::dbSBox_create $swire $m8 $x_min [expr {[$lower yMin] + $shift}] $x_max [expr {[$lower yMax] + $shift}] STRIPE
+        incr added_straps
 
-      # Vias of the lower strap, moved up with it
-      foreach via $vias {
-        lassign [$via getViaXY] x y
-        if {$y < [$lower yMin] || $y > [$lower yMax] || $x < $x_min || $x > $x_max} {
-          continue
+        # Vias of the lower strap, moved up with it
+        foreach via $vias {
+          lassign [$via getViaXY] x y
+          if {$y < [$lower yMin] || $y > [$lower yMax] || $x < $x_min || $x > $x_max} {
+            continue
+          }
+          if {![covered $ends $x [expr {$y + $shift}]]} {
+            continue
+          }
+          if {[$via getBlockVia] ne "NULL"} {
+            odb::dbSBox_create $swire [$via getBlockVia] $x [expr {$y + $shift}] STRIPE
+          } else {
+            odb::dbSBox_create $swire [$via getTechVia] $x [expr {$y + $shift}] STRIPE
+          }
+          incr added_vias
         }
-        if {![covered $ends $x [expr {$y + $shift}]]} {
-          continue
-        }
-        if {[$via getBlockVia] ne "NULL"} {
-          odb::dbSBox_create $swire [$via getBlockVia] $x [expr {$y + $shift}] STRIPE
-        } else {
-          odb::dbSBox_create $swire [$via getTechVia] $x [expr {$y + $shift}] STRIPE
-        }
-        incr added_vias
       }
     }
   }

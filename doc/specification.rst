@@ -442,7 +442,9 @@ placement (review finding DR-8, run r14). The placed units are shown in ``doc/un
 
 The notch has no rows, no signal or supply wiring and no pins, and the hand-off LEF leaves it free.
 Signals route on M1 to M7. The grid has M1 rails, M5 and M6 straps, and M8 and M9 straps, with the block's
-supply pins on M9.
+supply pins on M9. A stage on the routed block adds three M8 straps between each pair of the grid's own,
+at a quarter of their pitch, which shortens the M7 runs that feed the rows above the estimate banks, where
+the macro clock buffers gather.
 
 9. Change control
 =================

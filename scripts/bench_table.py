@@ -41,8 +41,13 @@ def read_log(path):
     result = {"verdict": None}
     with open(path) as handle:
         for line in handle:
+            # A run that goes on to further cases (+then) prints a case line for
+            # each; the run takes the first name and the sum of the model beats.
             match = CASE_LINE.match(line)
-            if match:
+            if match and "case" in result:
+                result["case"] += " + " + match.group(1)
+                result["expected"] += int(match.group(4))
+            elif match:
                 result.update(case=match.group(1), seed=int(match.group(2)), period=float(match.group(3)),
                               expected=int(match.group(4)), lanes=int(match.group(5)))
             match = RESULT_LINE.match(line)

@@ -15,7 +15,8 @@ it, and ``make signoff`` on a checkout of 17b4f7b with that build redid only the
 changed by content, then ended in SIGNOFF PASS (28 checks) with the project's own sign-off scripts
 passing. The release run, ``signoff run signoff/westerly_chest.toml --release -j 14 --out
 build/signoff/release`` in a fresh clone of bf15549 beside the locked limits with its ``build/`` a link
-to r21's, RELEASERESULT
+to r21's, ended in SIGNOFF PASS with 29 checks (lock 3 of 3 and record 17 of 17 among them) in 35
+minutes.
 
 1. What changed
 ===============

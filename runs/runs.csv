@@ -22,4 +22,5 @@ r18_carry_save_lane,global route (stopped in detailed route),-0.0796,-3.908,+0.0
 r19_release_1.1_flow,final stage (routed ECO left 32 router markers; build lost with its machine),+0.0052 (after Vt swaps),0.0,+0.0057,0,32 router markers after the ECO,25731
 r20_release_1.1,make signoff from a clean clone of e2f44ab (SIGNOFF PASS 27 checks),+0.0052,0.0,+0.0057,0,32 ECO router markers; signoff routing drc and lvs pass,25731
 release_1.1,signoff run --release on the r20 build (SIGNOFF PASS 29 checks),+0.0052,0.0,+0.0057,0,32 ECO router markers; signoff routing drc and lvs pass,25731
-r21_port_repairs,make signoff from a clean clone of b80a511 with the Vt-swap and supply-strap stages of 17b4f7b (see record),+0.0052,0.0,+0.0050,0,0 router markers; signoff drc lvs and routing pass (SIGNOFF PASS 28 checks),26003
+r21_port_repairs,make signoff from a clean clone of b80a511 with the Vt-swap and supply-strap stages of 17b4f7b (see record),+0.0051,0.0,+0.0057,0,0 router markers; signoff drc lvs and routing pass (SIGNOFF PASS 28 checks),26003
+release_1.2,signoff run --release on the r21 build in a clone of bf15549 (SIGNOFF PASS 29 checks),+0.0051,0.0,+0.0057,0,signoff drc lvs and routing pass,26003

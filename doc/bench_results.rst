@@ -31,11 +31,11 @@ workload run alone, which drops the equalizer's ready on 30% of cycles at random
 
 The tables are written from the report folder of one sign-off run by ``scripts/bench_table.py``. The
 commit named is the newest one that holds every source file of the run exactly as the report hashed it.
-The figures below are those of run r21.
+The figures below are those of run r22.
 
 .. Bench tables, written by scripts/bench_table.py
 
-The runs on the RTL in run r21 (the sources of commit 8e786a8) are given in the table below.
+The runs on the RTL in run r22 (the sources of commit 8e786a8) are given in the table below.
 
 ============================  ====  ===========  ==============  ==========  =======  ==============  ======
 Case                          Seed  Model beats  Beats compared  Mismatches  Cycles   Throughput (%)  Result
@@ -54,7 +54,7 @@ resets + axil_resets          11    5,712        4,542           0           47,
 malformed                     12    4,704        4,704           0           26,965                   pass
 ============================  ====  ===========  ==============  ==========  =======  ==============  ======
 
-The runs on the synthesised netlist of run r21 (the sources of commit 8e786a8) are given in the table
+The runs on the synthesised netlist of run r22 (the sources of commit 8e786a8) are given in the table
 below. Each case ran four times, from an initial state of all ones and from three random seeds.
 Mismatches are summed over the four.
 
@@ -75,7 +75,7 @@ resets + axil_resets          11    5,712        4,542           0           47,
 malformed                     12    4,704        4,704           0           26,965                   4 of 4 pass
 ============================  ====  ===========  ==============  ==========  =======  ==============  ===========
 
-The runs on the final netlist of run r21 (the sources of commit 8e786a8) are given in the table below.
+The runs on the final netlist of run r22 (the sources of commit 8e786a8) are given in the table below.
 Each case ran four times, from an initial state of all ones and from three random seeds. Mismatches are
 summed over the four.
 

@@ -13,14 +13,14 @@ westerly_chest is delivered as one flat ASAP7 hard macro with an L-shaped outlin
 macros inside it and a single supply pair. It runs core_clk at 1.0 GHz and lite_clk at 500 MHz. The
 modem places four copies. This document describes release 1.0, and its figures come from run r16
 (``runs/r16_clean_signoff.rst``), the whole flow and sign-off from a clean checkout, unless a figure names
-another run. Releases 1.1 (run r20) and 1.2 (run r21) are signed off with a smaller L (die 297.972 um x
+another run. Releases 1.1 (run r20) and 1.2 (run r22) are signed off with a smaller L (die 297.972 um x
 200.340 um, specification section 4.5); that outline, its pin spans and figures have not yet been carried
 into these notes, so the tables below are release 1.0's, and the picture is release 1.2's. The outline and
 pins of release 1.0 are those of every run from r10 to r16. The README gives the sign-off state. Figures that rest on the
 typical-only fakeram views are marked as estimates.
 
 .. image:: layout.png
-   :alt: Run r21 by unit: the L outline, the nine macros, cells coloured by top-level unit, pins by interface
+   :alt: Run r22 by unit: the L outline, the nine macros, cells coloured by top-level unit, pins by interface
 
 The picture is written by ``make picture`` (``scripts/unit_picture.py``) from the final DEF and netlist.
 The netlist is flat, so cells without a hierarchical name take the unit of the nearest named register in

@@ -184,5 +184,6 @@ DRC                     pass                  1,047 markers         pass
 
 - A rebuild of 17b4f7b from an empty ``build/``. The stages up to the routed ECO ran from b80a511, whose
   files they read equal those of 17b4f7b; the later stages were redone by make from their changed inputs.
+  Run r22 (``runs/r22_release_1.2_rebuild.rst``) made that rebuild, from a clean checkout of 3bee8f7.
 - The drop below M7 was not analysed, and the grid below M8 was not changed.
 - The LANES = 4 form of defect P1 (a slot-start beat behind a held DMRS beat).

@@ -7,16 +7,14 @@ westerly_chest release 1.2
 ==============================
 
 Release 1.2 repairs six defects found at the ports of release 1.1, at the same 1.0 GHz and in the outline
-of release 1.1. Its design and flow are those of commit 17b4f7b (RTL frozen at b80a511); its sign-off
-figures were committed in bf15549. The build is run r21 (``runs/r21_port_repairs.rst``): a fresh clone of
-b80a511 with an empty ``build/`` ran ``make signoff`` at the Makefile's pinned thread counts through the
-routed ECO. The Vt-swap script was replaced before that stage and an M8 supply strap stage was added after
-it, and ``make signoff`` on a checkout of 17b4f7b with that build redid only the stages whose inputs had
-changed by content, then ended in SIGNOFF PASS (28 checks) with the project's own sign-off scripts
-passing. The release run, ``signoff run signoff/westerly_chest.toml --release -j 14 --out
-build/signoff/release`` in a fresh clone of bf15549 beside the locked limits with its ``build/`` a link
-to r21's, ended in SIGNOFF PASS with 29 checks (lock 3 of 3 and record 17 of 17 among them) in 35
-minutes.
+of release 1.1. The release commit is 3bee8f7; its design and flow are those of 17b4f7b (RTL frozen at
+b80a511). The build is run r22 (``runs/r22_release_1.2_rebuild.rst``): a fresh clone of 3bee8f7 with an
+empty ``build/`` ran ``make signoff`` once at the Makefile's pinned thread counts and ended in SIGNOFF PASS
+(28 checks) with the project's own sign-off scripts passing, in 2 h 11 min. The release run, ``signoff run
+signoff/westerly_chest.toml --release -j 14 --out build/signoff/release`` in a second fresh clone of
+3bee8f7 beside the locked limits with its ``build/`` a link to r22's, ended in SIGNOFF PASS with 29 checks
+(lock 3 of 3 and record 17 of 17 among them) in 29 minutes. The stages were developed in run r21
+(``runs/r21_port_repairs.rst``), whose final DEF and netlist r22 repeats byte for byte.
 
 1. What changed
 ===============
@@ -44,12 +42,12 @@ in section 1 of the run record. In short:
 2. Targets against release 1.1
 ==============================
 
-Sign-off figures are the command's own (``runs/signoff.csv``, written by the sign-off of r21 with
+Sign-off figures are the command's own (``runs/signoff.csv``, written by the sign-off of r22 with
 ``--record`` and compared by the release run); skew, SLVT share and placed cells come from
 ``scripts/check_targets.py`` on the same layout. Release 1.1 is run r20 (``runs/release_1.1.rst``).
 
 ============================  ============================  ============================  ============================
-Target                        Specification                 Release 1.1 (r20)             Release 1.2 (r21)
+Target                        Specification                 Release 1.1 (r20)             Release 1.2 (r22)
 ============================  ============================  ============================  ============================
 Setup, func, SS               1.0 GHz, 5% OCV, 30 ps        +5.2 ps                       +5.1 ps
 Setup, func, TT and FF                                      +262.3 ps, +300.4 ps          +253.2 ps, +294.8 ps
@@ -86,7 +84,6 @@ of 0.9 minutes; its gates (constraints, macros, supplies, floorplan and scan) do
 4. Known limits
 ===============
 
-- Release 1.2 was not rebuilt from a clean clone of its own commit (see above).
 - The VDD drop of 1.91% leaves 0.09 points to the limit; the drop below M7 was not analysed.
 - An access whose valids are seen at the two lite edges before lite_rst_n is synchronized is accepted and
   dropped without a response, as an access in flight at a lite reset.

@@ -24,3 +24,5 @@ r20_release_1.1,make signoff from a clean clone of e2f44ab (SIGNOFF PASS 27 chec
 release_1.1,signoff run --release on the r20 build (SIGNOFF PASS 29 checks),+0.0052,0.0,+0.0057,0,32 ECO router markers; signoff routing drc and lvs pass,25731
 r21_port_repairs,make signoff from a clean clone of b80a511 with the Vt-swap and supply-strap stages of 17b4f7b (see record),+0.0051,0.0,+0.0057,0,0 router markers; signoff drc lvs and routing pass (SIGNOFF PASS 28 checks),26003
 release_1.2,signoff run --release on the r21 build in a clone of bf15549 (SIGNOFF PASS 29 checks),+0.0051,0.0,+0.0057,0,signoff drc lvs and routing pass,26003
+r22_release_1.2_rebuild,make signoff from a clean clone of 3bee8f7 with an empty build (SIGNOFF PASS 28 checks),+0.0051,0.0,+0.0057,0,0 router markers; signoff drc lvs and routing pass,26003
+release_1.2_r22,signoff run --release on the r22 build in a clone of 3bee8f7 (SIGNOFF PASS 29 checks),+0.0051,0.0,+0.0057,0,signoff drc lvs and routing pass,26003

@@ -7,17 +7,18 @@ the DMRS symbols, and sends Wiener-interpolated, re-rotated estimates for up to 
 the equalizer.
 
 Release 1.2 is **signed off**. It repairs six defects found at the ports of release 1.1 (design review,
-section 3). In run r21, `make signoff` on a checkout of commit 17b4f7b ended in SIGNOFF PASS (28 checks)
-with the project's own sign-off scripts passing, and the release run (`signoff run --release`) on the same
-build passed with 29 checks (`runs/release_1.2.rst`, figures committed in bf15549). Releases 1.0 and 1.1
-stay signed off and buildable (section "Releases").
+section 3). In run r22, `make signoff` from a clean checkout of the release commit 3bee8f7 with an empty
+`build/` ended in SIGNOFF PASS (28 checks) with the project's own sign-off scripts passing, and the release
+run (`signoff run --release`) on that build passed with 29 checks (`runs/r22_release_1.2_rebuild.rst`,
+`runs/release_1.2.rst`). Releases 1.0 and 1.1 stay signed off and buildable (section "Releases").
 
-![Run r21 by unit: the L outline and notch, the nine macros, cells coloured by top-level unit, pins by interface](doc/layout.png)
+![Run r22 by unit: the L outline and notch, the nine macros, cells coloured by top-level unit, pins by interface](doc/layout.png)
 
-Run r21 (release 1.2) by unit (`scripts/unit_picture.py` on the final DEF and netlist): the notch in the
+Run r22 (release 1.2) by unit (`scripts/unit_picture.py` on the final DEF and netlist): the notch in the
 north-east is left to the demapper, the seven estimate banks sit on the south edge and the TRS pair against
-the notch. The routed wires of the same run are in `runs/r21_layout_routed.png` and its worst paths at SS
-and FF in `runs/r21_paths.txt`; those of earlier releases are under their runs (r16, r20).
+the notch. The routed wires are in `runs/r21_layout_routed.png` and the worst paths at SS and FF in
+`runs/r21_paths.txt`, both drawn from run r21, whose final DEF and netlist r22 repeats byte for byte;
+those of earlier releases are under their runs (r16, r20).
 
 ## Releases
 
@@ -27,7 +28,7 @@ The signed-off releases are given in the table below.
 |---|---|---|---|
 | 1.0 | 0a57be3 (design and flow of 90c542c) | r16, `runs/release_1.0.rst` | SIGNOFF PASS, release run passed |
 | 1.1 | 7a0b7f8 (design and flow of e2f44ab, RTL frozen at 9d293a2) | r20, `runs/release_1.1.rst` | SIGNOFF PASS, release run passed |
-| 1.2 | bf15549 (design and flow of 17b4f7b, RTL frozen at b80a511) | r21, `runs/release_1.2.rst` | SIGNOFF PASS, release run passed |
+| 1.2 | 3bee8f7 (design and flow of 17b4f7b, RTL frozen at b80a511) | r22, `runs/release_1.2.rst` | SIGNOFF PASS from a clean checkout, release run passed |
 
 Every stage of the flow runs at a fixed thread count, because placement, the clock tree and the router
 give other results at another count. From commit 9b7e4b1 on, the Makefile pins the counts, and
@@ -77,26 +78,14 @@ same bench run, since the bench has twelve runs at most.
 An AXI4-Lite access now takes one lite cycle more, so the workload run takes 175,205 cycles (174,941 in
 release 1.1) at the same throughput. The synthesis grew by 405 cells and 86 um2, and the outline of release
 1.1 is kept. Two flow stages changed. The Vt-swap stage may give a scan flop the SLVT flavour of its
-footprint; in r21 it swapped eight flops and four gates, which took setup from -5.7 ps to +5.2 ps. A new
+footprint; in r22 it swapped eight flops and four gates, which took setup from -5.7 ps to +5.2 ps. A new
 stage on the routed block adds three M8 supply straps at a quarter pitch between each pair of the grid's
-own, because the first sign-off of r21 dropped 2.20% on VDD in the rows above the estimate banks, where
-the macro clock buffers gather.
+own, because without them the block dropped 2.20% on VDD in the rows above the estimate banks, where the
+macro clock buffers gather (`runs/r21_port_repairs.rst`, section 5).
 
-Run r21 is a fresh clone of commit b80a511 at the pinned thread counts. Its Vt-swap stage stopped on a
-flaw of its own (FLW-0073: the swap list lost the escaped brackets of flop names). The fixed script was
-copied into the clone and `make signoff` went on from that stage. The strap stage was then added, and each
-later `make signoff` ran on a checkout of the newest commit with r21's build, which redid only the stages
-whose inputs had changed. The sign-off runs of r21 are given in the table below.
+Setup at SS by stage of run r22 against run r19 of release 1.1 is given in the table below.
 
-| Commit | Redone | Sign-off |
-|---|---|---|
-| 896c0c6 | nothing (the build was that commit's by content) | FAIL: ir, VDD 2.20% (15.4 mV), 27 other checks passed |
-| f74e4a8 | one M8 strap halfway, final stage onward | FAIL: drc, V1.S.1 (1,043) and V4.S.1-2-3 (4) at V1 to V6 stacks copied with the straps; VDD 1.99% |
-| 17b4f7b | three M8 straps at a quarter pitch, M7 and M9 vias only | PASS: 28 checks; VDD 1.91%, VSS 1.36% |
-
-Setup at SS by stage against run r19 of release 1.1 is given in the table below.
-
-| Stage | r21 | r19 |
+| Stage | r22 | r19 |
 |---|---|---|
 | Global placement | -27.3 ps | +7.0 ps |
 | Detailed placement | -16.6 ps | +0.2 ps |
@@ -107,10 +96,10 @@ Setup at SS by stage against run r19 of release 1.1 is given in the table below.
 | Vt swaps | +5.2 ps, hold +5.0 ps | +5.2 ps |
 
 The targets of release 1.2 are given in the table below against release 1.1. Sign-off figures come from
-`runs/signoff.csv` (written by r21's sign-off with `--record`, compared by the release run), and skew,
+`runs/signoff.csv` (written by r22's sign-off with `--record`, compared by the release run), and skew,
 SLVT share and placed cells from `scripts/check_targets.py` on the same layout.
 
-| Target | Specification | Release 1.1 (r20) | Release 1.2 (r21) | State |
+| Target | Specification | Release 1.1 (r20) | Release 1.2 (r22) | State |
 |---|---|---|---|---|
 | Setup, func, SS | 1.0 GHz, 5% OCV, 30 ps | +5.2 ps (TT +262.3, FF +300.4) | +5.1 ps (TT +253.2, FF +294.8) | met |
 | Hold, func and shift | 8 ps, SS and FF | +5.7 ps SS, +6.1 ps FF | +9.9 ps SS, +5.7 ps FF | met |
@@ -130,7 +119,7 @@ SLVT share and placed cells from `scripts/check_targets.py` on the same layout.
 | Routing, DRC, LVS | M1 to M7, decks | pass | pass, 0 router markers, 713,062 um of wire | met |
 
 The bench runs against the reference model, on the RTL and both netlists, are in `doc/bench_results.rst`
-(written by `scripts/bench_table.py` from r21's sign-off). Earlier releases' figures are in their release
+(written by `scripts/bench_table.py` from r22's sign-off). Earlier releases' figures are in their release
 notes and run records.
 
 The requirements estimated about 48,000 placed cells. The plan was corrected to the measured size once
@@ -188,8 +177,9 @@ OpenROAD-flow-scripts, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilo
 
 ## State
 
-Release 1.2 is closed: run r21 (`runs/r21_port_repairs.rst`, `runs/release_1.2.rst`) ended in SIGNOFF PASS
-with the project's own scripts passing, and the release run passed. `make ci` on a clean clone of ba6aebc
+Release 1.2 is closed: run r22, `make signoff` from a clean checkout of 3bee8f7 with an empty `build/`
+(`runs/r22_release_1.2_rebuild.rst`), ended in SIGNOFF PASS with the project's own scripts passing, and
+the release run on its build passed (`runs/release_1.2.rst`). `make ci` on a clean clone of ba6aebc
 passed in 9 min 35 s, within the 20-minute aim of the requirements.
 
 Closed for release 1.2:
@@ -203,10 +193,6 @@ Closed for release 1.2:
 - Every target of the release 1.2 table, at SS and FF, in both modes.
 
 Open:
-- Release 1.2 was not rebuilt from a clean clone of its own commit. Run r21 started from a clean clone of
-  b80a511; its Vt-swap script was replaced before that stage and the strap stage was added after it, and
-  `make signoff` on checkouts of the later commits redid only the stages whose inputs had changed by
-  content. A rebuild of 17b4f7b from an empty `build/` was not run.
 - An AXI4-Lite access takes one lite cycle more than in release 1.1. An access whose valids are seen at
   the two lite edges before lite_rst_n is synchronized is still accepted and dropped without a response,
   as an access in flight at a lite reset (interface specification, section 5).
